@@ -1,0 +1,28 @@
+# Top-level make for mvpn_disp. The flow stages live in flow/flow.mk.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/mvpn_disp.toml
+BUILD := build
+
+.PHONY: all cases bench ci early signoff clean
+
+all: views
+
+# TEST VECTORS
+cases:
+	$(PYTHON) model/mvpn_disp_model.py --write tests/cases
+
+# RTL BENCH (signoff's own runs)
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff

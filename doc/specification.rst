@@ -1,0 +1,270 @@
+mvpn_disp specification
+=======================
+
+``mvpn_disp`` is the MVPN egress disposition engine of one egress pipeline. It takes one parsed MPLS header at a time from the egress parser, pops the P2MP tunnel label (and the upstream-assigned label of an aggregate tunnel), finds the VRF and the tunnel root PE, looks up (S,G) in that VRF, checks RPF, and walks the outgoing-interface list, sending one replication request per list node. It is one flat block in ASAP7, clocked at 1.125 GHz at the slow corner (SS, 0.63 V, 100 C), built around 16 fakeram macros in a 3.5:1 strip.
+
+The ports, bit maps, tables, register map and reset behaviour seen from outside are given in the interface document (*Interface of mvpn_disp*). This document gives the design behind them: the pipeline, the walk engine, the crossings, the floorplan, the clocks and the budgets.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Level and top module
+     - ``mvpn_disp``
+   * - Core clock and reset
+     - ``clk`` (889 ps), ``rst_n``
+   * - Management clock and reset
+     - ``mgmt_clk`` (4 ns, asynchronous to ``clk``), ``mgmt_rst_n``
+   * - Modes
+     - ``func``; ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+   * - Corners
+     - SS, TT and FF of the kit
+   * - ``WALK_CONTEXTS``
+     - 16 (11 to 24 accepted)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Place in the strip
+   * - ``hdr_ingress``
+     - Header input register, slot phase, walk context allocation, label key and hashes, ``hdr_ready``
+     - West zone
+   * - ``ctx_lookup``
+     - Context banks (4 x 256x64), 4-way compare, way select, (S,G) index and tag
+     - Context pair and its channel
+   * - ``sg_station`` (four)
+     - Two (S,G) banks each, index and tag station, tag compare, one link of the priority chain
+     - (S,G) pairs and their channels
+   * - ``rpf_check``
+     - Chain result, RPF check, drop or walk start
+     - Spine at x = 282 to 300 um
+   * - ``oif_walk``
+     - OIF banks (4 x 256x128), walk contexts, read issue, node register
+     - OIF pairs, walk station in the spine above them
+   * - ``rep_egress``
+     - Output register and skid buffer
+     - East zone
+   * - ``mgmt_regs``
+     - Register port, staging, status, management side of both crossings
+     - West end of the spine
+   * - ``table_write``
+     - Core side of the row-write crossing, slot claim, row-write bus, clear sweep
+     - West end of the spine
+   * - ``drop_counters``
+     - Three drop counters, core side of the counter-read crossing
+     - West end of the spine
+
+Each SRAM sits behind a wrapper (``sram_256x64``, ``sram_256x128``) around the kit's ``fakeram_256x64`` and ``fakeram_256x128``. The kit's simulation model ORs a write into the old word, so the project simulates its own model of each macro with a plain write. It drives X on the read data while ``ce_in`` is low, and the design uses read data only in the cycle after a read. Clock gates (``clock_gate``) and synchronizers (``sync_2ff``, ``reset_sync``) are wrappers too.
+
+Lookup pipeline
+---------------
+
+A lookup slot is two core cycles and carries one header or one row write. Slots start on a free-running phase, so a header is accepted at most every other cycle. Edges are counted from the edge that accepts the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - 0
+     - Header into the input register, walk context taken
+     - ``hdr_ingress``
+   * - 1
+     - Label key and context index, partial (S,G) fold of S and G, context address registered beside the banks
+     - ``hdr_ingress``, ``ctx_lookup``
+   * - 2
+     - Context banks capture the address
+     - ``ctx_lookup``
+   * - 3
+     - Four-way compare at the banks, hits and way data registered
+     - ``ctx_lookup``
+   * - 4
+     - Way select, VRF folded into the (S,G) index, index and tag registered; a context miss drops here
+     - ``ctx_lookup``
+   * - 5
+     - Index and tag registered at each of the four stations
+     - ``sg_station``
+   * - 6
+     - (S,G) banks capture the address
+     - ``sg_station``
+   * - 7
+     - Tag compare at each bank, hit and payload registered at the station
+     - ``sg_station``
+   * - 8
+     - Priority chain west to east (lowest way wins), result registered
+     - ``rpf_check``
+   * - 9
+     - RPF check, drop or walk start, first OIF read address registered beside its bank
+     - ``rpf_check``, ``oif_walk``
+   * - 10
+     - OIF bank captures the address
+     - ``oif_walk``
+   * - 11
+     - Node registered at the walk station
+     - ``oif_walk``
+   * - 12
+     - Output register at the east edge
+     - ``rep_egress``
+   * - 13
+     - First request transfers
+     -
+
+The first request transfers at edge 13, three cycles inside the bound of 16. Two of those cycles are kept for stations that placement may show are needed.
+
+Walk engine
+-----------
+
+A walk context is taken when its header is accepted and freed when the last node of its list enters the output skid buffer, or when the header is dropped. It holds the handle and length that every request repeats, the walk state and the next pointer. ``hdr_ready`` is low when no context is free.
+
+The node loop is three cycles: the node leaves the bank, its next pointer is registered at the walk station, the read address is registered beside the target bank, and the bank captures it. Further nodes of a list therefore follow three cycles apart.
+
+The engine issues at most one OIF read a cycle, to whichever bank holds the node, because the output carries one node a cycle. The issue order is:
+
+1. an OIF row write, which takes the read slot of its own lookup slot;
+2. continuing reads, in the order in which their walks became ready;
+3. first reads, in header accept order.
+
+Oldest-walk-first is not used, because one row write then pushes a long list's node gap to six cycles. With the ready order a row write delays each active walk by one cycle once, so the gap is at most four. First reads in accept order keep two packets of one flow in order on every egress port, and no first read waits longer than the walks ahead of it. A read is issued only when the output skid buffer has room for it and for every read in flight, so ``rep_ready`` low stops issue and never drops a node.
+
+Throughput
+^^^^^^^^^^
+
+A list of n nodes holds its context for about T(n) = 13 + 3n cycles: its last node enters the skid buffer at edge 9 + 3n, and the free pulse takes four more registers (walk side, mid-strip station, free map, ``hdr_ready``) to make the context available again. The sustained header interval in cycles is therefore about
+
+   interval(n, W) = max(2, n, T(n) / W)
+
+for lists of n nodes and W walk contexts. The first term is the lookup slot, the second the output link (three walks at one node each per three cycles), and the third the context pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List length n
+     - T(n)
+     - Interval, W = 16
+     - Interval, W = 11
+     - Interval, W = 8
+   * - 1
+     - 16
+     - 2
+     - 2
+     - 2
+   * - 2
+     - 19
+     - 2
+     - 2
+     - 2.375
+   * - 4
+     - 25
+     - 4
+     - 4
+     - 4
+   * - 8
+     - 37
+     - 8
+     - 8
+     - 8
+
+Full rate for two-node lists needs W of at least 19 / 2, rounded up to 10, and 11 when both spare stations of the latency budget are spent (T(2) = 21). The long-list rate is one node a cycle once three walks are active. Fill and drain are slower, so the long-list figure is measured over the steady part of a run.
+
+Row writes and the clear sweep
+------------------------------
+
+A row write arrives from the management domain as a command with held data. ``table_write`` copies the staging words and the command on the synchronized request edge. The copied write claims the next lookup slot by holding ``hdr_ready`` low for it, so writes are never starved by line-rate traffic. The slot carries the write down the lookup pipeline in place of a header. It writes a context bank at edge 2 of its slot, an (S,G) bank at edge 6, or an OIF bank at edge 10, where it takes the read slot of the walk engine. The row data travels on its own bus, held from the copy until the acknowledge, and is registered once at each table group. ``table_write`` raises the acknowledge 12 cycles after the slot starts.
+
+Because slots are exclusive, a write never collides with a lookup in the context and (S,G) tables. Headers accepted before the write slot see the old row, and those accepted after it see the new one. The walk engine reads OIF nodes at any time, so a write there is ordered only against the read slot it takes.
+
+``walks_drained`` lets software reuse an unlinked node safely. At each write slot the set of busy walk contexts is captured, and bits are cleared as those contexts are freed. ``walks_drained`` is 1 while that set is empty. A walk that may have read the old list head is in the set, and a walk accepted after the slot reads the new head.
+
+After a core reset the table pipeline writes zero to every row of all 16 macros in one 256-cycle sweep, because the tables must start invalid whatever the macros held. The sweep starts once the deepest reset tree stage is released, and ``hdr_ready`` stays low until it ends.
+
+Drops and counters
+------------------
+
+A context miss is detected at edge 4, and an (S,G) miss or an RPF failure at edge 9. The dropped header sends nothing, frees its walk context, and adds one to its reason's 32-bit counter. The drop events are registered where they arise and again at the counters, which sit with the management logic in the west end of the spine.
+
+Crossings and resets
+--------------------
+
+The register port writes staging registers for one row and a command register. The command crosses to the core by a four-phase level handshake through two-flop synchronizers. The staging words cross as held data qualified by it. Counter reads cross the same way in the other direction, from a snapshot register that the core loads on the synchronized request edge.
+
+The staging, command and snapshot registers have no reset, because the other domain may still be reading them when their own domain is reset. Their clock-gate enables are held low during their own domain's reset, so a reset never loads them. Only the handshake levels reset. Software cannot change the staging words while a command is pending, because such writes are ignored.
+
+Each reset is asserted asynchronously at its port, synchronized in its own domain, and distributed as a synchronous reset through a registered tree, so that every other flop can be a scan flop. The core tree is the synchronizer (two flops), one stage per quarter of the strip and one stage per unit. The management tree is the synchronizer and one stage. The tree takes a few cycles, so each port group (header, replication, register) has its own reset synchronizer beside it, whose asynchronously asserted output gates ``hdr_ready``, ``rep_valid`` and ``reg_ack`` low from the moment the reset pin falls. Every clock-gate enable of a flop group with a reset is ORed with its domain's reset, so gated flops see the reset from any start state.
+
+The minimum lengths in the interface document (16 ``clk`` cycles for ``rst_n``, 8 ``mgmt_clk`` cycles for ``mgmt_rst_n``) cover the synchronizer, the tree, one edge at every gated flop, and the two-flop synchronizer of a handshake level on the other side, with margin.
+
+Management reset during a row write
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The request level falls with the management reset. If the core has already seen it, it has copied the complete staging words, and the write completes. If not, it never sees the request and nothing is written. The staging words are held through the reset, so a copy can never see a partial row.
+
+Core reset during a crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core side of both handshakes resets to idle while the management side holds its request. After the reset the core sees the request rise again. A pending row write is then performed after the clear sweep, and a pending counter read is answered from a new snapshot. A management request is therefore always acknowledged once the core leaves reset.
+
+Clocks, gating and scan
+-----------------------
+
+Both clocks have their own trees from pins on the north edge. The macros' clock pins hang on the register tree, and each macro is clocked 40 to 50 ps before its launching registers. The fakeram needs 50 ps of hold (55 ps with the 10% derate on its typical-only view) on 1,952 input pins (138 on each 256x128 and 74 on each 256x64). With the early macro clock, the launch clock-to-output at FF covers that hold alone, where a late macro clock would need four or five buffers on every pin. The offset is taken from the address stage, whose register sits beside the bank, and given to the read stage.
+
+Clock gates (``ICGx1`` behind ``clock_gate``, test enable from ``scan_en``) cover the header register, the stations, the walk contexts and the staging registers. Flops are synchronous-reset D flops, swapped to ``SDFHx1`` and stitched by location in eight chains that never mix clocks. Chains 0 to 6 are in the core domain and chain 7 in the management domain. Only the reset synchronizers stay out of the chains.
+
+Floorplan
+---------
+
+The outline is a 3.5:1 strip, long edges east-west. The egress buffer lies to the north and the port scheduler to the south. Headers enter on the west edge and requests leave on the east edge. The register port sits on the north edge, in its west third. Signals use M1 to M7, and M8 and M9 carry the chip's power.
+
+The first outline assumes 8,000 um2 of standard cells and 19,663 um2 of macros (12 x 1,404.5 um2 for the 256x128 and 4 x 702.2 um2 for the 256x64). At the starting utilization of 52% that is a core of 53,200 um2, or about 431 by 123 um at 3.5:1. The outline is fixed at RTL freeze from the frozen cell count.
+
+The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, so every column is 84 um tall. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 123 - 84 = 39 um runs the full length above the macros and carries the long buses and the logic that is not a station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range (um)
+     - Content
+   * - 0 to 40
+     - Header input register, label hash, partial (S,G) hash
+   * - 40 to 88
+     - Context pair
+   * - 88 to 282
+     - Four (S,G) pairs, banks 0 to 7, way 0 westmost
+   * - 282 to 300
+     - RPF check and walk dispatch
+   * - 300 to 397
+     - Two OIF pairs, walk station in the spine above their middle
+   * - 397 to 431
+     - Output skid and register
+
+The register port, the management domain and the write unit sit in the spine's west end below their pins. Channels under 14 um would get no tap cells, so there are none, and macro halos are placement blockages.
+
+Long buses
+^^^^^^^^^^
+
+Every bus that crosses more than a quarter of the strip (about 108 um) is in the bus plan (*mvpn_disp bus plan*), with its stations, layers and repeater budget. M4 and M6 are the horizontal layers and M5 and M7 the vertical ones. East-west buses run on M6 along the spine and over the macros, which block only M1 to M4, with M4 in the spine for short runs. Drops into the channels use M5 and M7.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 straps over cells and macros (the fakeram supply pins are M4 stripes), M7 straps, and M8 and M9 straps at the chip's pitch, which carry the chip's power and are the block's supply pins. For static IR the 16 macros draw 36 mW (2.5 mW per 256x128 and 1.5 mW per 256x64, reading every cycle), and 40 to 80 mW of logic is expected, 1.4 to 2.2 W/mm2. The feed points are the chip's bumps, taken as 50 um apart on the M9 straps and modelled as their pad footprint. The drop limit is 3% per rail. One feed point per bump would give about 3.6%, so the M8 and M9 straps are 1.6 um wide or more.
+
+Timing budgets
+--------------
+
+- Header inputs get 889 - 355 - 27 = 507 ps, less the 5% derate, to the input register at the west edge. Replication outputs get 889 - 445 - 27 = 417 ps from the output register at the east edge. ``rep_ready`` lands on the output skid register only.
+- The register port has 4,000 - 1,800 - 27 = 2,173 ps in and out.
+- An SRAM read stage (edges 3, 7 and 11) spends 240 ps in the macro (218 ps plus 10%) and gains the 40 ps clock offset, which leaves about 620 ps for a 77-bit compare and its register. The address stage keeps about 690 ps for a few um of wire.
+- Setup uncertainty is 27 ps and hold uncertainty 8 ps, with hold met at SS and FF. Cells and nets carry 5% early and late derates, and the fakerams 10%.
+- Placement milestone: placed timing at SS with scan flops, clock gates, OCV and uncertainty within 5% of the period (WNS no worse than -44 ps).
+- SLVT is at most 35% of cells. Flops and clock buffers are RVT, logic is LVT first.
