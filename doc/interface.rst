@@ -346,7 +346,7 @@ The gap of 4 occurs when an OIF row write takes the read slot. Throughput agains
 Register port
 -------------
 
-The management master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high. At that edge it may drop ``reg_req`` or present the next request. ``reg_ack`` is high for exactly one cycle for each request, and every request made outside a management reset is acknowledged exactly once. The engine ignores ``reg_req`` for the cycle after ``reg_ack`` and samples the new request from the next edge on. A local register is acknowledged two edges after ``reg_req`` is first sampled high. A counter read crosses to the core and back, and takes about 12 management cycles.
+The management master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high. At that edge it may drop ``reg_req`` or present the next request. ``reg_ack`` is high for exactly one cycle for each request, and every request made outside a management reset is acknowledged exactly once. The engine ignores ``reg_req`` for the cycle after ``reg_ack`` and samples the new request from the next edge on. A local register is acknowledged two edges after ``reg_req`` is first sampled high. A counter read crosses to the core and back, and takes about six management cycles more. On a write acknowledge, ``reg_rdata`` carries the value the register held before the write (0 for an address without a register).
 
 .. list-table:: registers (word addresses)
    :header-rows: 1
@@ -385,7 +385,7 @@ Reads of any other address return 0, and writes to them or to ``STATUS`` and the
 Row writes
 ^^^^^^^^^^
 
-Software writes the staging words, then ``ROW_CMD``. ``STATUS.pending`` is 1 from the ``ROW_CMD`` write until the row is in the table and the handshake has returned to idle. While ``pending`` is 1, writes to ``ROW_DATA`` and ``ROW_CMD`` are acknowledged and ignored, so software must poll ``pending`` before the next row. A ``ROW_CMD`` with table 3, or with a bank above 3 for the context or OIF list table, is handshaken like the others and writes nothing.
+Software writes the staging words, then ``ROW_CMD``. ``STATUS.pending`` is 1 from the ``ROW_CMD`` write until the row is in the table and the handshake has returned to idle. While ``pending`` is 1, writes to ``ROW_DATA`` and ``ROW_CMD`` are acknowledged and ignored, so software must poll ``pending`` before the next row. A ``ROW_CMD`` with table 3, or with a bank above 3 for the context or OIF list table, is handshaken like the others, takes a lookup slot and writes nothing.
 
 A row write takes one lookup slot. Headers accepted before that slot see the old row in the context and (S,G) tables, and headers accepted after it see the new row. An OIF row write takes the list read slot of its lookup slot. A walk that reads a node around its write gets the old node or the new one, whichever read comes first, and this order is free.
 
@@ -414,7 +414,7 @@ Both resets are asserted asynchronously and released synchronously inside the bl
      - Both of the above
      - As each alone
 
-A row write that is pending when ``rst_n`` falls is performed after the clear sweep, so it is not lost. A row write that completed before ``rst_n`` fell is cleared with its table. A row write that is pending when ``mgmt_rst_n`` falls either completes as written or is not performed, and ``STATUS.pending`` reads 0 once the handshake is idle again. A counter read that is crossing when ``rst_n`` falls is acknowledged after the core leaves reset, with the snapshot taken before the reset or the counter value after it. A request presented in the first management cycle after ``mgmt_rst_n`` rises is acknowledged normally.
+A row write that is pending when ``rst_n`` falls is performed after the clear sweep, unless the core had already written the row, in which case the sweep clears it. The window for the second case is the last few core cycles of the handshake, while ``STATUS.pending`` still reads 1. Either way ``pending`` returns to 0, and software reloads the tables after a core reset. A row write that completed before ``rst_n`` fell is cleared with its table. A row write that is pending when ``mgmt_rst_n`` falls either completes as written or is not performed, and ``STATUS.pending`` reads 0 once the handshake is idle again. A counter read that is crossing when ``rst_n`` falls is acknowledged after the core leaves reset, with the snapshot taken before the reset or the counter value after it. A request presented in the first management cycle after ``mgmt_rst_n`` rises is acknowledged normally.
 
 Scan
 ----

@@ -1,0 +1,16 @@
+// Behavioural clock gate for simulation, a low-transparent latch and an AND.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
