@@ -145,7 +145,7 @@ A header transfers at a rising edge of ``clk`` where ``hdr_valid`` and ``hdr_rea
 
 The tunnel is aggregate when ``lse0`` bit 8 (bottom of stack) is 0. Its second label is then the upstream-assigned label. For a tunnel that is not aggregate, the upstream-assigned label is taken as 0. Traffic class and TTL are ignored.
 
-``hdr_ready`` is high at most every other cycle, because a lookup slot is two cycles. It is low while ``rst_n`` is low, until the table-clear sweep after a core reset has finished, when no walk context is free, and for the slot that a pending row write claims.
+``hdr_ready`` is high at most every other cycle, because a lookup slot is two cycles. The engine has 24 walk contexts (``WALK_CONTEXTS``). A forwarded header holds one from its accept until its last request has entered the output buffer, and a dropped header until its drop is decided, so at most 24 accepted headers are outstanding. It is low while ``rst_n`` is low, until the table-clear sweep after a core reset has finished, when no walk context is free, and for the slot that a pending row write claims.
 
 Replication link
 ----------------

@@ -1,6 +1,6 @@
 // MVPN egress disposition engine.
 module mvpn_disp #(
-  parameter int WALK_CONTEXTS = 16
+  parameter int WALK_CONTEXTS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
