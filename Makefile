@@ -26,3 +26,10 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+# PLACED DESIGN CHECKS
+place-checks:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
+
+early:
+	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/mvpn_disp/base/3_place.odb --out build/signoff/early
