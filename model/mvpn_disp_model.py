@@ -5,7 +5,7 @@ import random
 import sys
 
 GENERATOR = "model/mvpn_disp_model.py --write tests/cases"
-IMAGE_WORDS = 8192
+IMAGE_WORDS = 16384
 IMAGE_TAG = 0x4D564450
 
 CONTEXT, SG, OIF = 0, 1, 2
@@ -163,6 +163,57 @@ class Tables:
             address = bits(node, 100, 91)
 
 
+    # ways of each table that gave this header's outcome
+    def ways(self, header):
+        lse0 = bits(header, 31, 0)
+        aggregate = 1 - bits(lse0, 8, 8)
+        tunnel_label = bits(lse0, 31, 12)
+        ua_label = bits(header, 63, 44) if aggregate else 0
+        index = context_index(aggregate, ua_label, tunnel_label)
+        hits = [way for way in range(4) if self.read(CONTEXT, way, index) & 1
+                and bits(self.read(CONTEXT, way, index), 41, 1)
+                == (ua_label << 21) | (tunnel_label << 1) | aggregate]
+        used = {(CONTEXT, hits[0], index)} if hits else set()
+        if not hits:
+            return used, 0
+        vrf = bits(self.read(CONTEXT, hits[0], index), 53, 42)
+        index = sg_index(vrf, bits(header, 115, 84), bits(header, 147, 116))
+        entries = [way for way in range(8) if self.read(SG, way, index) & 1
+                   and bits(self.read(SG, way, index), 76, 1)
+                   == (bits(header, 147, 116) << 44) | (bits(header, 115, 84) << 12) | vrf]
+        if entries:
+            used.add((SG, entries[0], index))
+            kind, requests = self.outcome(header)
+            if kind == FORWARD:
+                address = bits(self.read(SG, entries[0], index), 96, 87)
+                for _ in requests:
+                    used.add((OIF, address >> 8, address & 0xFF))
+                    address = bits(self.read(OIF, address >> 8, address & 0xFF), 100, 91)
+        return used, len(hits) > 1 or len(entries) > 1
+
+
+# Each way of the context and (S,G) tables and each list bank must decide some header's outcome
+# on its own, and two-way hits must show that the lower way wins.
+def check_way_use(case):
+    tables = case.states[0]
+    decided = set()
+    shadowed = {CONTEXT: 0, SG: 0}
+    for header in case.headers:
+        used, double = tables.ways(header)
+        outcome = tables.outcome(header)
+        for table, bank, row in used:
+            without = tables.copy()
+            without.rows.pop((table, bank, row), None)
+            if without.outcome(header) != outcome:
+                decided.add((table, bank))
+                if double and table != OIF:
+                    shadowed[table] += 1
+    for table, banks in ((CONTEXT, 4), (SG, 8), (OIF, 4)):
+        for bank in range(banks):
+            assert (table, bank) in decided, "%s: table %d bank %d decides no outcome" % (case.name, table, bank)
+    assert shadowed[CONTEXT] and shadowed[SG], "%s: no lowest-way case" % case.name
+
+
 # REGISTER MAP
 
 class Registers:
@@ -297,7 +348,36 @@ class CaseBuilder:
                 return way
         raise ValueError("set full")
 
-    def context(self, aggregate, vrf, root_pe, tunnel_label=None, ua_label=None, way=None, load=True):
+    def free_set(self, table, ways):
+        while True:
+            index = self.bits(8)
+            if not any(self.tables.used(table, way, index) for way in range(ways)):
+                return index
+
+    # the low byte of the tunnel label steers the fold onto the wanted set
+    def indexed_labels(self, aggregate, index):
+        while True:
+            tunnel_label = self.bits(20)
+            ua_label = self.bits(20) if aggregate else 0
+            tunnel_label ^= context_index(aggregate, ua_label, tunnel_label) ^ index
+            if tunnel_label < 16 or tunnel_label in self.labels:
+                continue
+            if aggregate and (ua_label < 16 or ua_label in self.labels or ua_label == tunnel_label):
+                continue
+            self.labels.add(tunnel_label)
+            if aggregate:
+                self.labels.add(ua_label)
+            return tunnel_label, ua_label
+
+    # source bits 11:4 land on key bits 23:16, one whole slice of the fold
+    def indexed_source(self, vrf, group, index):
+        source = self.bits(32)
+        return source ^ ((sg_index(vrf, source, group) ^ index) << 4)
+
+    def context(self, aggregate, vrf, root_pe, tunnel_label=None, ua_label=None, way=None, load=True,
+                index=None):
+        if index is not None:
+            tunnel_label, ua_label = self.indexed_labels(aggregate, index)
         tunnel_label = self.new_label() if tunnel_label is None else tunnel_label
         if ua_label is None:
             ua_label = self.new_label() if aggregate else 0
@@ -312,9 +392,12 @@ class CaseBuilder:
         return 0xE8000000 | self.bits(24)
 
     def flow(self, context, list_head, upstream_pe=None, any_upstream=0, way=None,
-             source=None, group=None, spare=0, load=True):
-        source = self.bits(32) if source is None else source
+             source=None, group=None, spare=0, load=True, index=None):
+        if index is None:
+            source = self.bits(32) if source is None else source
         group = self.group_address() if group is None else group
+        if index is not None and source is None:
+            source = self.indexed_source(context.vrf, group, index)
         upstream_pe = context.root_pe if upstream_pe is None else upstream_pe
         index = sg_index(context.vrf, source, group)
         way = self.free_way(SG, 8, index) if way is None else way
@@ -447,22 +530,103 @@ def case_workload():
 
     rpf_flow = case.flow(far, case.chain(1)[0], upstream_pe=0x000)
     miss_flow = case.unknown_flow()
+
+    # CONTEXT WAYS
+    # four contexts fill one set, so each hit can come only from its own way
+    context_set = case.free_set(CONTEXT, 4)
+    stack = [case.context(way % 2, vrf=0x100 + way, root_pe=0x040 + way, index=context_set, way=way)
+             for way in range(4)]
+    for way, context in enumerate(stack):
+        flows.append(case.flow(context, case.chain(1, banks=[way])[0]))
+        flows.append(case.flow(context, case.chain(2, banks=[way, 3 - way])[0]))
+    owners = [near, far] + stack
+
+    # one key in two ways, each way with its own VRF and list, so only the lower way's list is right
+    for number, (low, high) in enumerate(((0, 1), (1, 2), (2, 3), (0, 3), (1, 3), (0, 2))):
+        index = case.free_set(CONTEXT, 4)
+        for way in range(low):
+            filler = case.context(1 - number % 2, vrf=0x180 + 4 * number + way, root_pe=0x080 + way,
+                                  index=index, way=way)
+            flows.append(case.flow(filler, case.chain(1)[0]))
+            owners.append(filler)
+        winner = case.context(number % 2, vrf=0x200 + 16 * low + high, root_pe=0x0C0 + number,
+                              index=index, way=low)
+        loser = Context(winner.aggregate, winner.tunnel_label, winner.ua_label, winner.vrf | 0x800,
+                        winner.root_pe ^ 0x3FF, high)
+        case.load(CONTEXT, high, index, loser.row())
+        flow = case.flow(winner, case.chain(1 + number % 2)[0])
+        case.flow(loser, case.chain(1)[0], source=flow.source, group=flow.group)
+        flows.append(flow)
+        owners.append(winner)
+
+    # (S,G) WAYS
+    # eight flows fill one set, so each hit can come only from its own way
+    for context in (stack[2], far):
+        index = case.free_set(SG, 8)
+        for way in range(8):
+            banks = [way % 4, (way + 1) % 4][:1 + way % 2]
+            flows.append(case.flow(context, case.chain(len(banks), banks=banks)[0], index=index, way=way))
+
+    # one (S,G) in two ways, where the upper way would fail RPF or give another list
+    pairs = ((0, 1), (1, 2), (2, 3), (3, 4), (4, 5), (5, 6), (6, 7), (0, 7), (3, 6), (2, 5))
+    for number, (low, high) in enumerate(pairs):
+        context = owners[number % len(owners)]
+        index = case.free_set(SG, 8)
+        for way in range(low):
+            flows.append(case.flow(context, case.chain(1)[0], index=index, way=way))
+        flow = case.flow(context, case.chain(1 + number % 2)[0], index=index, way=low)
+        if number % 2:
+            case.flow(context, case.chain(1)[0], source=flow.source, group=flow.group, way=high,
+                      upstream_pe=context.root_pe ^ 0x155)
+        else:
+            case.flow(context, case.chain(2)[0], source=flow.source, group=flow.group, way=high)
+        flows.append(flow)
+
+    # CONTEXT MISSES
+    # each missing key's (S,G) is installed under VRF 0 and under every VRF that a hit can give
+    unused = case.indexed_labels(1, context_set)
+    miss_flows = [miss_flow, case.unknown_flow(1),
+                  Flow(1, unused[0], unused[1], case.bits(32), case.group_address())]
+    vrfs = [0] + sorted({context.vrf for context in owners})
+    miss_list = case.chain(1)[0]
+    for flow in miss_flows:
+        while any(case.tables.used(SG, 7, sg_index(vrf, flow.source, flow.group)) for vrf in vrfs):
+            flow.source = case.bits(32)
+        for vrf in vrfs:
+            index = sg_index(vrf, flow.source, flow.group)
+            case.load(SG, case.free_way(SG, 8, index), index,
+                      pack_sg_row(1, vrf, flow.source, flow.group, 0, miss_list, 1))
     case.snapshot()
 
-    count = 400
+    # every target once, then misses right after hits that would pass RPF, then a random mix
+    count = 480
+    targets = flows + miss_flows + [rpf_flow]
+    plan = list(targets)
+    for number in range(len(plan) - 1, 0, -1):
+        other = case.below(number + 1)
+        plan[number], plan[other] = plan[other], plan[number]
+    any_upstream = flows[5]
+    for flow in miss_flows:
+        plan += [any_upstream, flow]
+    for way in range(4):
+        plan += [flows[6 + 2 * way], miss_flows[2]]
+    assert len(plan) < 200
     for number in range(count):
         draw = case.below(100)
         if number == 200:
             ones_header = case.header(ones_flow, handle=0xFFFFF, length=0xFFFF)
             word = case.headers[ones_header]
             case.headers[ones_header] = word | (((1 << 92) - 1) << 164) | (0xFFFFFFFF << 32) | 0xFFF
+        elif number < len(plan):
+            case.header(plan[number])
         elif draw < 2:
             case.header(rpf_flow)
         elif draw < 4:
-            case.header(miss_flow)
+            case.header(case.pick(miss_flows))
         else:
             case.header(case.pick(flows))
     case.params = [count]
+    check_way_use(case)
     return case
 
 
@@ -557,6 +721,18 @@ def case_drops():
         if sg_index(main.vrf, source, group) == third_row:
             break
     alias_sg_flow = case.flow(main, case.chain(1)[0], way=0, source=source, group=group)
+    # every context miss has its (S,G) installed under VRF 0 and the VRFs that rows of the table hold
+    miss_list = case.chain(1)[0]
+    vrfs = (0, main.vrf, aggregate.vrf, zero_ua.vrf, 0x7FF, 0x3FF)
+    for flow in (unknown, zero_ua_flow, forward, aggregate_flow):
+        for vrf in vrfs:
+            index = sg_index(vrf, flow.source, flow.group)
+            key = bits(pack_sg_row(1, vrf, flow.source, flow.group, 0, 0, 0), 76, 0)
+            if any(bits(case.tables.read(SG, way, index), 76, 0) == key for way in range(8)):
+                continue
+            case.load(SG, case.free_way(SG, 8, index), index,
+                      pack_sg_row(1, vrf, flow.source, flow.group, 0, miss_list, int(vrf != 0)))
+
     case.load(CONTEXT, 4, ghost.index(), ghost.row())
     case.load(OIF, 5, bank_one[0] & 0xFF, case.node(next_valid=1, next_address=bank_one[0]))
     case.load(3, 0, third_row, third.row())
@@ -573,6 +749,11 @@ def case_drops():
         order[number], order[other] = order[other], order[number]
     for number in order:
         case.header(plan[number])
+
+    # context misses right after a hit that skips RPF
+    for flow in (unknown, non_aggregate_of_zero_ua, invalid_only_flow, ghost_flow, third_flow):
+        case.header(any_upstream)
+        case.header(flow)
 
     # aggregate header with the wrong upstream-assigned label
     case.header(aggregate_flow, ua_label=aggregate.ua_label ^ 1)
@@ -628,7 +809,16 @@ def case_backpressure():
         case.header(drop if case.below(20) == 0 else case.pick(flows))
     for number in range(stall_count):
         case.header(flows[3] if number % 2 else flows[6])
-    case.params = [random_count, stall_count]
+
+    # forwarded headers alone, then forwarded headers between drops of every reason
+    limit_count, mixed_count = 48, 72
+    for number in range(limit_count):
+        case.header(flows[number % len(flows)])
+    drops = [drop, case.unknown_flow(), Flow(far.aggregate, far.tunnel_label, far.ua_label, case.bits(32),
+                                             case.group_address())]
+    for number in range(mixed_count):
+        case.header(drops[number // 2 % 3] if number % 2 else flows[number // 2 % len(flows)])
+    case.params = [random_count, stall_count, limit_count, mixed_count]
     return case
 
 
@@ -650,6 +840,10 @@ def case_row_writes():
     long_b = case.flow(common, case.chain(8)[0])
     node4 = case.chain(1)[0]
     flow4 = case.flow(common, node4, load=False)
+
+    # one full (S,G) set, whose upper rows are rewritten under traffic
+    full_set = case.free_set(SG, 8)
+    station = [case.flow(common, case.chain(1 + way % 2)[0], index=full_set, way=way) for way in range(8)]
     case.snapshot()
 
     # u0 moves flow 0 to another VRF, u1 fails its RPF, u2 rewrites a tail node
@@ -664,6 +858,12 @@ def case_row_writes():
 
     # a table-3 command still takes a lookup slot
     case.update(3, 0, flow3.sg_index, case.tables.read(SG, flow3.sg_way, flow3.sg_index) ^ 1)
+
+    # u6 gives the way-6 flow another list, u7 fails the way-7 flow's RPF, u8 moves the way-4 flow
+    for way, upstream_pe in ((6, common.root_pe), (7, common.root_pe ^ 0x004), (4, common.root_pe)):
+        flow = station[way]
+        head = case.chain(2 - way % 2)[0] if upstream_pe == common.root_pe else bits(flow.sg_row, 96, 87)
+        case.update(SG, way, full_set, pack_sg_row(1, common.vrf, flow.source, flow.group, upstream_pe, head, 0))
     for update in case.updates:
         case.tables.write(*update)
         case.snapshot()
@@ -680,16 +880,23 @@ def case_row_writes():
     for number in range(stream):
         case.header([flow0, flow1, flow2, flow3, flow4][number % 5])
 
+    upper_streams = []
+    for _ in range(3):
+        upper_streams.append(len(case.headers))
+        for number in range(stream):
+            case.header([station[6], station[7], station[4], station[5], flow3][number % 5])
+
     # the ignored command would land on flow 3's node
     ignored_cmd = pack_row_cmd(OIF, node3 >> 8, node3 & 0xFF)
     case.params = [stream, drained_busy[0], len(drained_busy), len(drained_later), after[0],
-                   len(after), ignored_cmd, last_stream]
+                   len(after), ignored_cmd, last_stream] + upper_streams
     return case
 
 
 def reset_case(name, seed, rounds, stream):
     case = CaseBuilder(name, seed)
     context = case.context(0, vrf=0x0E1, root_pe=0x0E2)
+    case.main_context = context
     flows = [case.flow(context, case.chain(n)[0]) for n in (1, 2)]
     rpf = case.flow(context, case.chain(1)[0], upstream_pe=0x0E3)
 
@@ -735,7 +942,14 @@ def case_core_reset():
 
 def case_mgmt_reset():
     case = reset_case("mgmt_reset", 7, 1, 600)
-    case.params = [600, 0, 0, 0, 0, 0, 0, 0] + case.reload
+
+    # misses that give each counter its own value
+    misses = len(case.headers)
+    for _ in range(5):
+        case.header(case.unknown_flow(case.below(2)))
+    for _ in range(3):
+        case.header(Flow(0, case.main_context.tunnel_label, 0, case.bits(32), case.group_address()))
+    case.params = [600, misses, len(case.headers) - misses, 0, 0, 0, 0, 0] + case.reload
     return case
 
 

@@ -4,7 +4,7 @@
 module mvpn_disp_tb;
 
   // CODES AND LIMITS
-  localparam int IMAGE_WORDS = 8192;
+  localparam int IMAGE_WORDS = 16384;
   localparam int MAX_INSTANCES = 4096;
   localparam int MAX_TRANSFERS = 8192;
   localparam logic [31:0] IMAGE_TAG = 32'h4D564450;
@@ -38,6 +38,9 @@ module mvpn_disp_tb;
   localparam int REQUEST_TIMEOUT = 400;     // management cycles
   localparam int LANDING_LIMIT = 12;        // core cycles from the ROW_CMD acknowledge to the write slot
   localparam int QUIET_CYCLES = 40;
+  localparam int WALK_CONTEXTS = 24;
+  localparam int OUTSTANDING_LIMIT = WALK_CONTEXTS + 8;   // finished lists may wait in the output buffer
+  localparam int ACK_WATCH_CYCLES = 16;     // management cycles of quiet after a read, for a second reg_ack
 
   localparam int READY_MANUAL = 0;
   localparam int READY_HIGH = 1;
@@ -482,6 +485,7 @@ module mvpn_disp_tb;
   int     ack_count = 0;
   logic [31:0] ack_rdata = '0;
   longint ack_core_cycle = 0;
+  longint ack_edges = 0;                    // from the first sampling edge
   int     mgmt_resets = 0;
   bit     mgmt_reset_done = 1'b0;
   bit     mgmt_released = 1'b0;
@@ -536,6 +540,7 @@ module mvpn_disp_tb;
         ack_count++;
         ack_rdata = reg_rdata;
         ack_core_cycle = core_cycle;
+        ack_edges = mgmt_cycle - request_first_edge;
       end else if (request_open && reg_req && request_first_edge < 0) begin
         request_first_edge = mgmt_cycle;
       end
@@ -1102,6 +1107,62 @@ module mvpn_disp_tb;
     ready_mode = READY_HIGH;
     wait_quiet(3000);
     check_counters();
+
+    // walk-context limit, with forwarded headers alone and then between drops
+    hold_walk_limit(random_count + stall_count, param(2), 1'b1);
+    hold_walk_limit(random_count + stall_count + param(2), param(3), 1'b0);
+    check_counters();
+  endtask
+
+  function automatic int outstanding_headers(input int first);
+    int count;
+    count = 0;
+    for (int number = first; number < instance_count; number++)
+      if (may_send(number)) count++;
+    return count;
+  endfunction
+
+  function automatic void check_outstanding(input int first, inout int peak);
+    int count;
+    count = outstanding_headers(first);
+    if (count > peak) peak = count;
+    if (count > OUTSTANDING_LIMIT)
+      fail($sformatf("%0d forwarded headers outstanding, more than %0d walk contexts and buffered lists allow",
+                     count, OUTSTANDING_LIMIT));
+  endfunction
+
+  // Starts from an idle engine. The trickle frees one walk at a time, so a context freed
+  // twice or too early lets in more headers than the limit or mixes two packets.
+  task automatic hold_walk_limit(input int first, input int count, input bit forwarded_only);
+    int base;
+    int peak;
+    int held;
+    ready_mode = READY_MANUAL;
+    rep_ready = 1'b0;
+    base = instance_count;
+    peak = 0;
+    send_range(first, count);
+    for (int cycle = 0; cycle < 300 && !failed; cycle++) begin
+      @(negedge clk);
+      check_outstanding(base, peak);
+    end
+    held = outstanding_headers(base);
+    $display("rep_ready low: %0d forwarded headers outstanding of %0d accepted, %0d still offered", held,
+             instance_count - base, send_queue.size());
+    if (send_queue.size() == 0) fail("every header accepted through 300 cycles of rep_ready low");
+    if (forwarded_only && held < WALK_CONTEXTS)
+      fail($sformatf("only %0d headers accepted with %0d walk contexts free", held, WALK_CONTEXTS));
+
+    // trickle
+    for (int cycle = 0; cycle < 4000 && !failed && traffic_busy(); cycle++) begin
+      rep_ready = cycle % 6 == 0;
+      @(negedge clk);
+      check_outstanding(base, peak);
+    end
+    $display("walk limit: peak of %0d forwarded headers outstanding", peak);
+    ready_mode = READY_HIGH;
+    wait_sent(count * 20);
+    wait_quiet(2000);
   endtask
 
   task automatic row_write_in_stream(input int first, input int update, input int state, input bit oif);
@@ -1220,6 +1281,10 @@ module mvpn_disp_tb;
 
     // a command for table 3 writes nothing and still takes its slot
     row_write_in_stream(param(7), 5, 5, 1'b0);
+    check_counters();
+
+    // upper (S,G) banks rewritten under line-rate traffic
+    for (int update = 6; update < 9; update++) row_write_in_stream(param(update + 2), update, update, 1'b0);
     check_counters();
   endtask
 
@@ -1361,6 +1426,80 @@ module mvpn_disp_tb;
     wait_sent(count * 20);
     wait_quiet(2000);
     check_counters();
+
+    send_and_drain(param(1), param(2));
+    check_counters();
+    counter_reads_after_reset();
+  endtask
+
+  // Each counter holds its own value, so a read that returns the snapshot of the read before
+  // the reset is told apart. The first steps reset an idle port. The others cut a counter read
+  // at each edge of its crossing, and the next read is either presented after the release or
+  // presented during the reset and held through its release.
+  task automatic counter_reads_after_reset();
+    int address [3];
+    int expected [3];
+    int span;
+    int steps;
+    int cut;
+    int first;
+    int second;
+    int presented;
+    logic [31:0] value;
+    bit acked;
+    bit hold;
+    address = '{DROP_CONTEXT, DROP_SG, DROP_RPF};
+    settle_instances();
+    for (int counter = 0; counter < 3; counter++) begin
+      if (drops_low[counter + 1] != drops_high[counter + 1]) fail("counter values not settled");
+      expected[counter] = drops_low[counter + 1];
+    end
+    if (expected[0] == expected[1] || expected[1] == expected[2] || expected[0] == expected[2] || expected[0] == 0
+        || expected[1] == 0 || expected[2] == 0)
+      fail("counters need distinct non-zero values");
+    reg_read_word(DROP_SG, value);
+    span = int'(ack_edges);
+    steps = 4 + 2 * span;
+    $display("counter read acknowledged %0d edges after it was sampled, %0d management resets around reads",
+             span, steps);
+
+    for (int step = 0; step < steps && !failed; step++) begin
+      first = step % 3;
+      second = (step + 1) % 3;
+      cut = (step - 4) / 2;
+      hold = step % 2 == 1;
+      if (step < 4) begin
+        reg_read_word(address[first], value);
+        @(posedge mgmt_clk);
+        delay_clear_of_edges(0.3 * mgmt_period);
+        mgmt_reset_now();
+        repeat (step) @(negedge mgmt_clk);
+      end else begin
+        presented = requests_presented;
+        drop_on_reset = !hold;
+        reg_access_background(1'b0, address[first], 0);
+        wait (requests_presented != presented);
+        wait (request_first_edge >= 0 || failed);
+        repeat (cut) @(posedge mgmt_clk);
+        delay_clear_of_edges(0.3 * mgmt_period);
+        fork
+          mgmt_reset_now();
+          begin
+            wait (background_done || failed);
+            if (background_acked) fail($sformatf("counter read acknowledged at edge %0d, after the reset fell", cut));
+            #(mgmt_period);
+            if (hold) reg_addr = address[second][9:0];
+          end
+        join
+        drop_on_reset = 1'b0;
+      end
+      reg_access(1'b0, address[second], 0, value, acked);
+      if (!acked) fail("counter read after a management reset not acknowledged");
+      else if (value != expected[second])
+        fail($sformatf("counter 0x%03x read after a management reset (step %0d) gave %0d, expected %0d",
+                       address[second], step, value, expected[second]));
+      repeat (ACK_WATCH_CYCLES) @(posedge mgmt_clk);
+    end
   endtask
 
   task automatic test_both_resets();
