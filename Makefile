@@ -19,6 +19,8 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 include flow/flow.mk
+-include flow/backend.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci:

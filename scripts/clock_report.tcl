@@ -1,0 +1,127 @@
+source scripts/check_setup.tcl
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set block [load_timing $corner]
+set_propagated_clock [all_clocks]
+
+# CLOCK PINS
+set clock_pin {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+# Insertion delay is taken midway between the early and late arrival of the rising edge.
+proc insertion {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Timing paths give the registers at the far end, because OpenSTA has no fan-in or fan-out query.
+proc register_pins {side points} {
+  set found {}
+  set ends {}
+  foreach path [find_timing_paths {*}$side $points -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 16 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+  }
+  foreach point $ends {
+    set cell [get_full_name [get_cells -of_objects $point]]
+    if {[dict exists $::clock_pin $cell]} {
+      dict set found $cell [dict get $::clock_pin $cell]
+    }
+  }
+  return [dict values $found]
+}
+
+proc summary {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [insertion $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return {}
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] $low $mean $high [expr {$high - $low}]]
+}
+
+# PORT REGISTERS
+say "clock insertion at $corner, parasitics $::parasitics, times in ps"
+say [format "%-13s %-9s %9s %8s %8s %8s %8s" "port path" clock registers min mean max skew]
+set port_groups {
+  hdr in {hdr_valid hdr_data[*]}
+  hdr out {hdr_ready}
+  rep in {rep_ready}
+  rep out {rep_valid rep_data[*]}
+  reg in {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  reg out {reg_ack reg_rdata[*]}
+}
+foreach {group direction ports} $port_groups {
+  set ports [get_ports $ports]
+  if {$direction eq "in"} {
+    set pins [register_pins -from $ports]
+  } else {
+    set pins [register_pins -to $ports]
+  }
+  set figures [summary $pins]
+  if {$figures eq ""} {
+    result FAIL "no clocked register on the $group $direction paths"
+  }
+  lassign $figures count low mean high skew
+  set clocks [lsort -unique [lmap pin $pins {get_name [lindex [get_property $pin clocks] 0]}]]
+  say [format "%-13s %-9s %9d %8.1f %8.1f %8.1f %8.1f" "$group $direction" [join $clocks ,] \
+         $count $low $mean $high $skew]
+}
+
+# MACRO CLOCKS
+set macros [get_cells -filter "ref_name =~ fakeram*"]
+if {[llength $macros] != 16} {
+  result FAIL "[llength $macros] fakeram macros, expected 16"
+}
+set macro_pins [get_pins -of_objects $macros -filter "name == clk"]
+lassign [summary $macro_pins] count low mean high skew
+say [format "%-13s %-9s %9d %8.1f %8.1f %8.1f %8.1f" "macros" clk $count $low $mean $high $skew]
+
+# Each macro should be clocked 40 to 50 ps ahead of the registers that launch its inputs, and never after them.
+say ""
+say [format "%-30s %8s %8s %8s %8s" "" "" launch offset offset]
+say [format "%-30s %8s %8s %8s %8s  %s" macro clock earliest earliest mean "earliest launching register"]
+set late {}
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set clock [insertion [get_pins $name/clk]]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+  set launchers [register_pins -to $inputs]
+  set launch [summary $launchers]
+  if {$clock eq "" || $launch eq ""} {
+    result FAIL "no clock arrival at $name or at its launching registers"
+  }
+  lassign $launch count earliest mean
+  foreach pin $launchers {
+    if {[insertion $pin] == $earliest} {
+      set first [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set offset [expr {$earliest - $clock}]
+  say [format "%-30s %8.1f %8.1f %8.1f %8.1f  %s" $name $clock $earliest $offset [expr {$mean - $clock}] $first]
+  if {$offset < 0} {
+    lappend late [format "%s %.1f ps" $name [expr {-$offset}]]
+  }
+}
+
+# VERDICT
+if {!$::tree_built} {
+  result FAIL "no clock tree, [unbuffered_clock_pins $block] clock pins hang on the clock ports"
+}
+if {[llength $late] > 0} {
+  result FAIL "[llength $late] macros clocked after a launching register, [lindex $late 0] late"
+}
+result PASS "every macro clocked ahead of its launching registers"
