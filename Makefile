@@ -6,9 +6,9 @@ SIGNOFF ?= signoff
 CONFIG := signoff/mvpn_disp.toml
 BUILD := build
 
-.PHONY: all cases bench ci early signoff clean
+.PHONY: all cases bench check early signoff clean image place-checks
 
-all: views
+all: place
 
 # TEST VECTORS
 cases:
@@ -22,9 +22,9 @@ include flow/flow.mk
 -include flow/backend.mk
 include scripts/checks.mk
 
-# CONTINUOUS INTEGRATION
-ci:
-	bash .ci/run
+# LANDING CHECKS
+check:
+	bash scripts/landing_checks.sh
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -35,3 +35,12 @@ place-checks:
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/mvpn_disp/base/3_place.odb --out build/signoff/early
+
+# LAYOUT PICTURE
+# Cells are drawn only at full width, so the picture is taken wide and scaled down.
+IMAGE_ODB ?= build/flow/results/asap7/mvpn_disp/base/3_place.odb
+IMAGE_PNG ?= runs/mvpn_disp_placed.png
+image:
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_WIDTH=2400 IMAGE_PNG=$(abspath build/layout_wide.png) \
+	  $(ORFS) run RUN_SCRIPT=scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	convert build/layout_wide.png -resize 1200x $(IMAGE_PNG)

@@ -225,26 +225,28 @@ Floorplan
 
 The outline is a 3.5:1 strip, long edges east-west. The egress buffer lies to the north and the port scheduler to the south. Headers enter on the west edge and requests leave on the east edge. The register port sits on the north edge, in its west third. Signals use M1 to M7, and M8 and M9 carry the chip's power.
 
-The first outline assumes 8,000 um2 of standard cells and 19,663 um2 of macros (12 x 1,404.5 um2 for the 256x128 and 4 x 702.2 um2 for the 256x64). At the starting utilization of 52% that is a core of 53,200 um2, or about 431 by 123 um at 3.5:1. The outline is fixed at RTL freeze from the frozen cell count.
+The plan's first outline assumed 8,000 um2 of standard cells. The first synthesis of the full design (``WALK_CONTEXTS`` = 24) gave 14,465 cells and 2,160 um2 of standard cells by cell outline, beside 19,663 um2 of macros (12 x 1,404.5 um2 for the 256x128 and 4 x 702.2 um2 for the 256x64). At the starting utilization of 52% that is a core of 42,016 um2, or 383.3 by 109.6 um at 3.5:1. The die adds a 2.16 um margin on every side (387.6 by 113.9 um). The outline script derives these figures from the synthesized netlist, and the outline is fixed at RTL freeze.
 
-The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, so every column is 84 um tall. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 123 - 84 = 39 um runs the full length above the macros and carries the long buses and the logic that is not a station.
+The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, so every column is 84 um tall. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 109.6 - 84 = 25.6 um runs the full length above the macros and carries the long buses and the logic that is not a station. M5 to M7 also run over the macros, which block only M1 to M4.
+
+The seven pairs take 339.1 um of the 383.3 um width. The remaining 44.2 um is split into a 16 um header zone on the west, a 14.2 um gap between the (S,G) and OIF pairs for the RPF logic, and a 14 um output zone on the east. None of them is under the 14 um that a tap row needs.
 
 .. list-table::
    :header-rows: 1
 
    * - x range (um)
      - Content
-   * - 0 to 40
+   * - 0 to 16
      - Header input register, label hash, partial (S,G) hash
-   * - 40 to 88
+   * - 16 to 64.4
      - Context pair
-   * - 88 to 282
+   * - 64.4 to 258.2
      - Four (S,G) pairs, banks 0 to 7, way 0 westmost
-   * - 282 to 300
-     - RPF check and walk dispatch
-   * - 300 to 397
+   * - 258.2 to 272.4
+     - RPF check and walk dispatch (with the spine above)
+   * - 272.4 to 369.3
      - Two OIF pairs, walk station in the spine above their middle
-   * - 397 to 431
+   * - 369.3 to 383.3
      - Output skid and register
 
 The register port, the management domain and the write unit sit in the spine's west end below their pins. Channels under 14 um would get no tap cells, so there are none, and macro halos are placement blockages.
@@ -252,7 +254,7 @@ The register port, the management domain and the write unit sit in the spine's w
 Long buses
 ^^^^^^^^^^
 
-Every bus that crosses more than a quarter of the strip (about 108 um) is in the bus plan (*mvpn_disp bus plan*), with its stations, layers and repeater budget. M4 and M6 are the horizontal layers and M5 and M7 the vertical ones. East-west buses run on M6 along the spine and over the macros, which block only M1 to M4, with M4 in the spine for short runs. Drops into the channels use M5 and M7.
+Every bus that crosses more than a quarter of the strip (about 96 um) is in the bus plan (*mvpn_disp bus plan*), with its stations, layers and repeater budget. M4 and M6 are the horizontal layers and M5 and M7 the vertical ones. East-west buses run on M6 along the spine and over the macros, which block only M1 to M4, with M4 in the spine for short runs. Drops into the channels use M5 and M7.
 
 Power
 -----

@@ -1,0 +1,35 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial placement, 431 x 123 um outline
+     - RTL ``19b187c``, flow before ``956e42d``
+     - placement
+     - +2.8
+     - 0
+     - -6.6 (FF, before the tree)
+     - 0 (trial global route)
+     - not run
+     - 22,255
+   * - Trial placement, 383 x 110 um outline (`record <trial_placement.rst>`_)
+     - ``c945b1a``
+     - placement
+     - +36.9
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - 22,929
+
+Area is standard cells and macros as placed. WNS is setup in ``func`` at SS with ideal clocks, scan flops, clock gates, 5% derates and 27 ps uncertainty.
