@@ -21,42 +21,42 @@ The plan was reviewed before design work by readers who had no part in it and go
      - ``long_list_cycles_per_node`` over a whole run can never reach 1.0, because fill and drain run slower.
      - Blocking
      - Measured from the 32nd to the 96th transfer of 16 eight-node lists, divided by 64. The 16-cycle check applies only to the contention-free workload.
-     - Bench run ``test=long_lists`` prints the figure.
+     - Bench run ``test=long_lists`` prints ``long_list_cycles_per_node`` 1.0 on the RTL. Pass. Not yet run on the final netlist.
    * - R3
      - The request fields added to 130 bits on the 128-bit ``rep_data``.
      - Blocking
      - Two-bit OIF count with OIFs packed from slot 0. Every node holds at least one OIF. Request exactly 128 bits, node 101 bits.
-     - Bench check of a four-OIF node of all-ones fields against the bit map.
+     - Bench check of a four-OIF node of all-ones fields against the bit map, in the model's self-checks and the bench. Pass on the RTL.
    * - R4
      - The registered reset tree reaches the port registers two or three edges after ``rst_n`` falls, so headers are lost uncounted and ``reg_ack`` may pulse in reset.
      - Blocking
      - A reset synchronizer beside each port group gates ``hdr_ready``, ``rep_valid`` and ``reg_ack`` low asynchronously. Those paths have ``set_max_delay`` with a written reason. The clear sweep starts after the deepest tree stage.
-     - Bench reset runs drop each reset at several offsets in a cycle with every handshake input high and fail on any transfer at an edge that samples the reset low.
+     - Bench runs ``test=core_reset``, ``test=mgmt_reset`` and ``test=both_resets`` drop each reset at several offsets in a cycle with every handshake input high and fail on any transfer at an edge that samples the reset low. Pass on the RTL.
    * - R5
      - Eight walk contexts give a header interval of 2.25 to 2.375 cycles for two-node lists. The context-free path was missing from the bus plan.
      - Serious
      - Floor of 11 contexts. The context is freed when its last node enters the output skid. The free path is in the bus plan with one station.
-     - Bench ``test=workload`` at the chosen ``WALK_CONTEXTS`` prints ``header_interval_cycles``. The run at the floor of 11 is not in the bench, because the bench may not override parameters.
+     - Bench ``test=workload`` at ``WALK_CONTEXTS`` = 24 prints ``header_interval_cycles`` 2.0. Pass. The run at the floor of 11 is not in the bench, because the bench may not override parameters.
    * - R6
      - Oldest-walk-first issue lets one OIF row write push a younger walk's node gap to five or six cycles.
      - Serious
      - Continuing reads are served in the order they became ready, and first reads after them.
-     - Bench ``test=long_lists`` with OIF row writes at each phase of the three-cycle rotation; every gap at most 4.
+     - Bench ``test=long_lists`` with OIF row writes at each phase of the three-cycle rotation; every gap at most 4. Pass on the RTL.
    * - R7
      - With a reset on the staging, command and snapshot registers, a management reset during the core's copy writes a zero or mixed row.
      - Serious
      - Those registers have no reset. A pending write completes whole or not at all, and a racing counter read returns a value the specification allows.
-     - Bench reset runs step ``mgmt_rst_n`` over each core cycle of a row-write crossing and ``rst_n`` over each cycle of a counter read.
+     - Bench runs ``test=write_reset_steps`` (``mgmt_rst_n`` over 63 cycles of a row write, every row checked by lookup) and ``test=read_reset_steps`` (``rst_n`` over 45 cycles of a counter read). Pass on the RTL.
    * - R8
      - A walk context whose clock-gate enable stays low through reset never sees the synchronous reset, and sends a request that no header caused.
      - Serious
      - Every clock-gate enable of a flop group with a reset is ORed with its domain's reset.
-     - Gate simulation from random starts and all ones by the sign-off command, with the bench failing on any request that no header caused.
+     - Bench ``test=random_start`` passes on the RTL. Gate simulation from random starts and all ones by the sign-off command is not run yet.
    * - R9
      - East-west buses were planned on M7, which is vertical in this kit.
      - Serious
      - East-west buses on M6 and M4, drops on M5 and M7.
-     - The floorplan check holds the flow's layer settings to the bus plan.
+     - The floorplan check holds the flow's layer settings to the bus plan. Pass on the placed design. The routed congestion map is not made yet.
    * - R10
      - One feed point per bump 50 um apart scales to about 3.6% drop against the 3% limit.
      - Serious
@@ -66,26 +66,26 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A pending row write waiting for a free slot never finds one at line rate.
      - Minor
      - A pending write claims the next slot by holding ``hdr_ready`` low for it.
-     - Bench ``test=row_writes``: the write lands within two slots and the interval grows by one slot.
+     - Bench ``test=row_writes``: the write lands within two slots and the interval grows by one slot. Pass on the RTL.
    * - S1
      - Software cannot tell when an unlinked OIF node is safe to reuse. A walk waiting for its first read can read a node that has meanwhile been rewritten for another VPN.
      - Serious
      - ``STATUS.walks_drained``, cleared by each row write in its slot and set once every context busy in that slot has been freed. Software waits for it before reusing a node.
-     - Bench ``test=row_writes`` checks ``walks_drained``.
+     - Bench ``test=row_writes`` checks ``walks_drained``. Pass on the RTL.
    * - S2
      - A counter read that meets a core reset could go unacknowledged, which would hang the register port.
      - Serious
      - The management side holds the request through the core reset. The core re-sees it after the reset and answers. Every request outside a management reset is acknowledged once.
-     - Bench core-reset run steps ``rst_n`` over each cycle of a counter read.
+     - Bench ``test=read_reset_steps`` steps ``rst_n`` over each cycle of a counter read; every read is acknowledged once with an allowed value. Pass on the RTL.
    * - S3
      - No order among waiting first reads allowed starvation and reordering of two packets of one flow.
      - Serious
      - First reads are served in header accept order.
-     - Bench checks that first requests leave in accept order.
+     - Every bench run checks that first requests leave in accept order. Pass on the RTL.
    * - S4
      - Clock-gate enables ORed with reset would load the staging registers during a management reset, so a pending write could copy corrupted words.
      - Serious
      - The reset is ORed only into gates whose flops have a reset. The staging, command and snapshot gates are held closed during their own domain's reset.
-     - Bench management-reset run steps ``mgmt_rst_n`` over a row-write crossing and checks the row by lookup.
+     - Bench ``test=write_reset_steps`` steps ``mgmt_rst_n`` over a row-write crossing and checks the row by lookup, old or new and never mixed. Pass on the RTL.
 
 The budgets reader also judged the locked planned size of 100,000 cells too loose against the planned 50,000. It stands, because the size check is a ceiling and synthesis settings alone move the count by about half. The placed count is tracked against 50,000 in the runs table.
