@@ -51,7 +51,7 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A walk context whose clock-gate enable stays low through reset never sees the synchronous reset, and sends a request that no header caused.
      - Serious
      - Every clock-gate enable of a flop group with a reset is ORed with its domain's reset.
-     - Bench ``test=random_start`` passes on the RTL. Gate simulation from random starts and all ones by the sign-off command is not run yet.
+     - Bench ``test=random_start`` passes on the RTL. The sign-off command's gate simulation passes all twelve runs on the synthesized netlist from three random starts and from all ones. The final netlist is not made yet.
    * - R9
      - East-west buses were planned on M7, which is vertical in this kit.
      - Serious

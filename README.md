@@ -15,6 +15,7 @@ The design is **not signed off**. It is placed, not yet routed. The figures belo
 | Accept to first request | at most 16 cycles | 13 | bench `test=workload`, RTL |
 | Node gap | at most 4 cycles | 3 (4 with an OIF row write in the slot) | bench, RTL |
 | Long lists | at most 1.0 cycle per node | 1.0 | bench `test=long_lists`, RTL |
+| Gate simulation | every run from random starts and all ones | all 12 runs pass on the synthesized netlist from 3 random starts and all ones; final netlist not made | `signoff --only gatesim` |
 | Latencies on the final netlist | as above | not run (no final netlist yet) | |
 | Starting utilization | 52% | 51.9% at synthesis, 54.6% placed | trial placement |
 | Outline | 3.5:1 | 383.3 x 109.6 um core, 387.6 x 113.9 um die | trial placement |
@@ -33,7 +34,7 @@ The design is far below the planned 50,000 cells. `WALK_CONTEXTS` is 24, the top
 Closed:
 
 - Specification, interface and review table (`doc/`), reference model (`model/`), full RTL with all 16 macros (`rtl/`), and the self-checking testbench with twelve runs (`tb/`, vectors in `tests/cases/`).
-- `signoff run signoff/mvpn_disp.toml --only lock,design,bench,coverage,mutants` passes.
+- `signoff run signoff/mvpn_disp.toml --only lock,design,bench,coverage,mutants` passes, and the sign-off gate simulation passes every run on the synthesized netlist.
 - Constraints for `func` and `shift` (`constraints/`), the flow through placement on the planned floorplan (`flow/`), scan swap and eight stitched chains, the bus plan (`flow/bus_plan.json`) and the floorplan check, which the placed design passes.
 - The early sign-off run on the placed database passes lock, placement, constrained, exceptions and sdc.
 
