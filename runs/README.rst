@@ -31,5 +31,14 @@ Runs
      - not run
      - not run
      - 22,929
+   * - Stock clock tree (`record <trial_stock_cts.rst>`_)
+     - ``c945b1a``
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -479.7 after 5,327 buffers
+     - not run
+     - not run
+     - 
 
 Area is standard cells and macros as placed. WNS is setup in ``func`` at SS with ideal clocks, scan flops, clock gates, 5% derates and 27 ps uncertainty.
