@@ -86,4 +86,4 @@ The row-write data is held from the copy to the acknowledge, so its path to each
 Checked and not checked
 -----------------------
 
-The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage on the routed design is measured by ``make check-bus-slack``, which has not run on a routed database yet. Repeater counts are a budget only; no script counts them.
+The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). It has not run on a routed database yet. Repeater counts are a budget only; no script counts them.

@@ -49,4 +49,4 @@ Each check that the project writes was run once on a bad input and failed as it 
      - a broken fold and swapped first and last bits
      - the hand-worked hash and request examples fail
 
-``make check-clocks`` has not yet passed on any database, and ``make check-bus-slack`` failed on the first bus plan, whose drop-event and reset entries gave no stage to time. Both wait for a routed database.
+``make check-clocks`` has not yet passed on any database; it waits for the project's own clock tree. ``make check-bus-slack`` failed on the first bus plan, whose drop-event and reset entries gave no stage to time. With an edge for every station it passes on the placed design (27 stages, worst +188.3 ps).

@@ -20,6 +20,7 @@ The design is **not signed off**. It is placed, not yet routed. The figures belo
 | Starting utilization | 52% | 51.9% at synthesis, 54.6% placed | trial placement |
 | Outline | 3.5:1 | 383.3 x 109.6 um core, 387.6 x 113.9 um die | trial placement |
 | Cells | about 50,000 placed | 14,465 synthesized, 18,291 placed | trial placement |
+| Planned bus stages | meet setup at SS, routed | 27 stages, worst +188.3 ps at placement (estimated parasitics); routed not run | `make check-bus-slack` |
 | SLVT share | at most 35% of cells | 2.2% (placed) | `make check-vt-share` |
 | Setup and hold, all modes and corners, routed | no violation | not run | |
 | Static IR drop | at most 3% per rail | not run | |
