@@ -10,7 +10,7 @@ The design is **not signed off**. It is placed, not yet routed. The figures belo
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS | placed setup slack +36.9 ps in `func` (ideal clocks) | trial placement |
+| Core clock | 889 ps at SS | placed setup slack +36.9 ps in `func` (ideal clocks); +36.3 ps at `a1662fa` | trial placement |
 | Header interval | at most 2.0 cycles | 2.0 | bench `test=workload`, RTL |
 | Accept to first request | at most 16 cycles | 13 | bench `test=workload`, RTL |
 | Node gap | at most 4 cycles | 3 (4 with an OIF row write in the slot) | bench, RTL |
