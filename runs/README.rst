@@ -40,5 +40,14 @@ Runs
      - not run
      - not run
      - 
+   * - Project clock tree stage, first trial (`record <clock_tree_trial.rst>`_)
+     - ``a1662fa``
+     - clock tree
+     - -115.6
+     - not recorded
+     - +5.0 after 2,913 buffers
+     - not run
+     - not run
+     - 23,202
 
 Area is standard cells and macros as placed. WNS is setup in ``func`` at SS with ideal clocks, scan flops, clock gates, 5% derates and 27 ps uncertainty.

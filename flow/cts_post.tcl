@@ -1,0 +1,291 @@
+# PORT BUDGETS
+# The port delays count from the tree's mean arrival from now on. SDC_FILE is unset at this stage.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
+# SCAN ENABLE
+# scan_en is left free in the flow so that the shift paths get timed, but its input delay counts from the
+# ideal edge, some 280 ps ahead of the tree at the fast corner, and fails hold at every scan flop.
+# scan_en is held by case analysis in both sign-off modes, so those checks only cost hold buffers.
+set_false_path -hold -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# A pin's rising clock arrival at one corner, midway between its early and late arrival.
+proc clock_arrival {pin corner} {
+  # the property query brings the arrivals up to date
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 921 "No $corner clock arrival at [get_full_name $pin]."
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# The earliest clock arrival at the registers that launch a macro's inputs.
+proc launch_arrival {macro corner} {
+  set inputs [get_pins -of_objects $macro -filter "direction==input && !is_clock"]
+  set earliest ""
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[get_property $cell is_memory] || $clock_pin eq ""} continue
+    set arrival [clock_arrival $clock_pin $corner]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+proc macro_offset {macro corner} {
+  return [expr {[launch_arrival $macro $corner] - [clock_arrival [get_pins -of_objects $macro -filter "is_clock"] $corner]}]
+}
+
+# MACRO CLOCKS
+# Each macro gets its own buffer at its clock pin, because the pin takes 25 fF and a few um of wire in
+# front of it break the clock slew limit. The buffers of a face-to-face pair hang on a tap buffer placed
+# at a net of the ungated tree, which must put the macros' clock 40 to 50 ps ahead of the earliest
+# register launching their inputs at the fast corner. The registers' clock-to-output then covers the
+# macros' 50 ps hold without hold buffers. The launching registers sit behind clock gates and on spread
+# leaves, so no fixed level of the tree gives that offset: the tap is chosen by the measured arrivals,
+# and the buffer sizes are then stepped until the pair lands in the window.
+set ::offset_window {40 50}
+set ::macro_clock_buffers {}
+set target [expr {([lindex $::offset_window 0] + [lindex $::offset_window 1]) / 2.0}]
+set buffer_masters $::env(MACRO_CLOCK_BUFFERS)
+
+proc launch_arrival {pair} {
+  return [tcl::mathfunc::min {*}[lmap pin [dict get $::pair_launchers $pair] {clock_arrival $pin fast}]]
+}
+
+# The pair's offset at the fast corner: its launching registers' earliest arrival less its macros' latest.
+proc pair_offset {pair} {
+  set macro_arrival [tcl::mathfunc::max {*}[lmap macro [dict get $::pair_macros $pair] {
+    clock_arrival [get_pins -of_objects [get_cells $macro] -filter "is_clock"] fast}]]
+  return [expr {[launch_arrival $pair] - $macro_arrival}]
+}
+
+proc in_window {offset} {
+  return [expr {$offset >= [lindex $::offset_window 0] && $offset <= [lindex $::offset_window 1]}]
+}
+
+# Sets the pair's tap and buffer sizes and returns the measured offset.
+proc try_tap {pair setting} {
+  lassign $setting tap_name x y tap_master macro_master
+  set tap_buffer [dict get $::pair_taps $pair]
+  $tap_buffer swapMaster [[ord::get_db] findMaster $tap_master]
+  $tap_buffer setLocation $x $y
+  [$tap_buffer findITerm A] connect [sta::sta_to_db_net [get_nets $tap_name]]
+  foreach buffer [dict get $::pair_buffers $pair] {
+    $buffer swapMaster [[ord::get_db] findMaster $macro_master]
+  }
+  estimate_parasitics -placement
+  set offset [pair_offset $pair]
+  puts [format "MACRO CLOCKS %s: %s and %s from %s, offset %.1f ps" $pair $tap_master $macro_master $tap_name $offset]
+  return $offset
+}
+
+proc new_clock_buffer {name master x y load_pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $load_pins {
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# face-to-face pairs: macros whose clock pins are less than 20 um apart
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::pair_macros {}
+set ::pair_buffers {}
+set pair_places {}
+foreach entry $::macro_clock_nets {
+  lassign $entry macro_name pin_name
+  set odb_pin [[sta::sta_to_db_inst [get_cells $macro_name]] findITerm [get_name [get_pins $pin_name]]]
+  lassign [[$odb_pin getBBox] ll] x y
+  set buffer [new_clock_buffer macro_clock_buffer_[llength $::macro_clock_buffers] [lindex $buffer_masters end] $x $y [list $odb_pin]]
+  lappend ::macro_clock_buffers [$buffer getName]
+  set pair ""
+  dict for {name places} $pair_places {
+    lassign [lindex $places 0] other_x other_y
+    if {abs($x - $other_x) + abs($y - $other_y) < 20 * $dbu} {
+      set pair $name
+    }
+  }
+  if {$pair eq ""} {
+    set pair macro_clock_tap_[dict size $pair_places]
+  }
+  dict lappend pair_places $pair [list $x $y]
+  dict lappend ::pair_buffers $pair $buffer
+  dict lappend ::pair_macros $pair $macro_name
+}
+
+# a tap buffer for each pair, and the pair's launching registers
+set ::pair_taps {}
+set ::pair_launchers {}
+dict for {pair macros} $::pair_macros {
+  set places [dict get $pair_places $pair]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  set load_pins [lmap buffer [dict get $::pair_buffers $pair] {$buffer findITerm A}]
+  dict set ::pair_taps $pair [new_clock_buffer $pair [lindex $buffer_masters end] $x $y $load_pins]
+  lappend ::macro_clock_buffers $pair
+  dict set pair_places $pair [list $x $y]
+
+  set inputs [get_pins -of_objects [get_cells $macros] -filter "direction==input && !is_clock"]
+  set launchers {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set launch_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {![get_property $cell is_memory] && $launch_pin ne ""} {
+      lappend launchers $launch_pin
+    }
+  }
+  dict set ::pair_launchers $pair $launchers
+}
+
+# ungated tree nets with their drivers and their pins' places
+set tree_nets {}
+foreach root [lsort -unique [lmap entry $::macro_clock_nets {lindex $entry 2}]] {
+  set nets [list [get_nets $root]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set places {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || $cell eq "NULL" || [get_full_name $cell] in $::macro_clock_buffers} continue
+      lappend places [[sta::sta_to_db_inst $cell] getLocation]
+      if {[get_property $pin direction] ne "input" || ![get_property $cell is_buffer]} continue
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      if {$output ne "" && $output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver ne ""} {
+      lappend tree_nets [list [get_full_name $net] $driver $places]
+    }
+  }
+}
+
+# TAPS
+# The tap buffer stands at the tap net's pin nearest to the pair, so that the tree net gets almost no
+# extra wire. The delay from the tap is estimated at 25 ps and 0.3 ps/um of wire to the pair, and each
+# measurement corrects the estimate for its pair.
+set middle [lindex $buffer_masters [expr {[llength $buffer_masters] / 2}]]
+set pair_settings {}
+dict for {pair tap_buffer} $::pair_taps {
+  lassign [dict get $pair_places $pair] x y
+  set launch [launch_arrival $pair]
+  set candidates {}
+  foreach tree_net $tree_nets {
+    lassign $tree_net name driver places
+    set nearest ""
+    foreach place $places {
+      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance {*}$place]
+      }
+    }
+    lassign $nearest distance tap_x tap_y
+    if {$distance > 150} continue
+    lappend candidates [list [expr {$launch - [clock_arrival $driver fast] - 25 - 0.3 * $distance}] \
+      [list $name $tap_x $tap_y $middle $middle]]
+  }
+  set correction 0.0
+  set kept ""
+  for {set try 0} {$try < 4} {incr try} {
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+      list [expr {abs([lindex $candidate 0] + $correction - $target)}] {*}$candidate}]]
+    lassign [lindex $ranked 0] miss estimate setting
+    set candidates [lsearch -all -inline -not -exact -index {1 0} $candidates [lindex $setting 0]]
+    set offset [try_tap $pair $setting]
+    set correction [expr {$offset - $estimate}]
+    if {$kept eq "" || abs($offset - $target) < [lindex $kept 0]} {
+      set kept [list [expr {abs($offset - $target)}] $setting]
+    }
+    if {abs($offset - $target) < 10} break
+  }
+  dict set pair_settings $pair [lindex $kept 1]
+  try_tap $pair [lindex $kept 1]
+}
+
+# BUFFER SIZES
+# Larger buffers take the macros earlier. Each pair outside the window steps its macro buffers, then its
+# tap buffer, one size at a time towards the target, and keeps the best setting seen. The taps load the
+# tree that the other pairs hang on, so the steps run in passes.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set missed 0
+  dict for {pair setting} $pair_settings {
+    set offset [pair_offset $pair]
+    set kept [list [expr {abs($offset - $target)}] $setting]
+    set seen [list $setting]
+    while {![in_window $offset] && [llength $seen] < 8} {
+      lassign $setting tap_name x y tap_master macro_master
+      set step [expr {$offset < $target ? 1 : -1}]
+      set macro_index [expr {[lsearch -exact $buffer_masters $macro_master] + $step}]
+      set tap_index [expr {[lsearch -exact $buffer_masters $tap_master] + $step}]
+      if {$macro_index >= 0 && $macro_index < [llength $buffer_masters]} {
+        set setting [lreplace $setting 4 4 [lindex $buffer_masters $macro_index]]
+      } elseif {$tap_index >= 0 && $tap_index < [llength $buffer_masters]} {
+        set setting [lreplace $setting 3 3 [lindex $buffer_masters $tap_index]]
+      } else {
+        break
+      }
+      if {$setting in $seen} break
+      lappend seen $setting
+      set offset [try_tap $pair $setting]
+      if {abs($offset - $target) < [lindex $kept 0]} {
+        set kept [list [expr {abs($offset - $target)}] $setting]
+      }
+    }
+    set setting [lindex $kept 1]
+    if {$setting ne [lindex $seen end]} {
+      set offset [try_tap $pair $setting]
+    }
+    if {![in_window $offset]} {
+      incr missed
+    }
+    dict set pair_settings $pair $setting
+  }
+  puts "MACRO CLOCKS pass $pass: $missed pairs outside the window"
+  if {$missed == 0} break
+}
+proc report_macro_offsets {} {
+  dict for {pair macros} $::pair_macros {
+    foreach macro $macros {
+      set clock_pin [get_pins -of_objects [get_cells $macro] -filter "is_clock"]
+      set offsets {}
+      foreach corner {fast slow} {
+        set launch [tcl::mathfunc::min {*}[lmap pin [dict get $::pair_launchers $pair] {clock_arrival $pin $corner}]]
+        lappend offsets [expr {$launch - [clock_arrival $clock_pin $corner]}]
+      }
+      puts [format "MACRO OFFSET %-32s fast %5.1f ps, slow %5.1f ps" $macro {*}$offsets]
+    }
+  }
+}
+report_macro_offsets
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_macro_offsets
