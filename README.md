@@ -41,7 +41,7 @@ Closed:
 
 Open:
 
-- Clock trees (with each macro clocked 40 to 50 ps ahead of its launching registers), routing, ECO, GDS, hand-off views and the whole sign-off run. `make signoff` does not exist yet.
+- The clock tree stage (`make cts`) is a first trial (`runs/clock_tree_trial.rst`): macros 36 to 50 ps ahead of their launching registers at FF and hold closed, but setup misses by 115.6 ps on `rep_ready` into the output word's clock gate, which needs an RTL change. Routing, ECO, GDS, hand-off views and the whole sign-off run are not done, and `make signoff` does not exist yet.
 - The project's own checks that need the final netlist or routed timing (scan shift, latency on the netlist, clock and macro offsets, bus stage slack) exist in `scripts/` but have not run on a final database.
 - The RTL is not frozen.
 
