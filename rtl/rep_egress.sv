@@ -57,7 +57,6 @@ module rep_egress (
   logic         push;
   logic         load;
   logic [127:0] next_data;
-  logic         output_clock;
 
   assign advance = ~out_valid | rep_ready;
   assign skid_empty = skid_count == '0;
@@ -87,17 +86,15 @@ module rep_egress (
     end
   end
 
-  // The output word is clock gated so that rep_ready, which arrives late,
-  // drives one gate enable instead of 128 load selects.
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    out_data <= next_data;
+  // The output word loads through its own select, not a clock gate: a gate's
+  // enable is set up against the gate's clock, which arrives ahead of the
+  // registers it feeds, and rep_ready leaves too little of the period for
+  // that. rep_ready lands on registers only (specification, section on port
+  // budgets).
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= next_data;
+    end
   end
 
   assign held_count = 3'(out_valid) + skid_count;
