@@ -5,7 +5,6 @@ module hdr_ingress #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     scan_en,
   input  logic                     port_gate_n,
 
   // header link
@@ -108,7 +107,6 @@ module hdr_ingress #(
 
   // HEADER REGISTER
 
-  logic          header_clock;
   logic          header_valid;
   logic [19:0]   tunnel_label;
   logic          bottom_of_stack;
@@ -119,14 +117,11 @@ module hdr_ingress #(
   logic [15:0]   length;
   logic [CW-1:0] header_context;
 
-  clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (accept | rst),
-    .test_enable (scan_en),
-    .gclk        (header_clock)
-  );
-
-  always_ff @(posedge header_clock) begin
+  // The header register loads through its own select, not a clock gate:
+  // accept follows hdr_valid, and a gate's enable is set up against the
+  // gate's clock, which arrives ahead of the registers it feeds (see
+  // rep_egress).
+  always_ff @(posedge clk) begin
     if (rst) begin
       tunnel_label <= '0;
       bottom_of_stack <= 1'b0;
@@ -136,7 +131,7 @@ module hdr_ingress #(
       group <= '0;
       length <= '0;
       header_context <= '0;
-    end else begin
+    end else if (accept) begin
       tunnel_label <= hdr_data[31:12];
       bottom_of_stack <= hdr_data[8];
       second_label <= hdr_data[63:44];

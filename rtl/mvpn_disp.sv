@@ -270,7 +270,6 @@ module mvpn_disp #(
   ) u_hdr_ingress (
     .clk           (clk),
     .rst           (hdr_ingress_rst),
-    .scan_en       (scan_en),
     .port_gate_n   (hdr_gate_n),
     .hdr_valid     (hdr_valid),
     .hdr_data      (hdr_data),
