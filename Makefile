@@ -6,9 +6,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/mvpn_disp.toml
 BUILD := build
 
-.PHONY: all cases bench check early signoff clean image place-checks
+.PHONY: all cases bench check early clean image place-checks power-sources
 
-all: place
+# Everything to the hand-off views (flow/backend.mk).
+all: views
 
 # TEST VECTORS
 cases:
@@ -35,6 +36,12 @@ place-checks:
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/mvpn_disp/base/3_place.odb --out build/signoff/early
+
+# POWER SOURCES
+# The chip's bumps over the block, on the M9 straps that the floorplan lays down.
+power-sources: | build/flow/results/asap7/mvpn_disp/base/2_floorplan.odb
+	ODB=build/flow/results/asap7/mvpn_disp/base/2_floorplan.odb OUT=signoff/mvpn_disp.power.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl
 
 # LAYOUT PICTURE
 # Cells are drawn only at full width, so the picture is taken wide and scaled down.

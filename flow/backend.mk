@@ -3,9 +3,8 @@ VIEWS ?= build/views
 
 # CLOCK TREE
 # The port budgets follow the tree, so the tree step skips its own repair and the hook repairs after
-# reading the SDC again.
-# Larger tree buffers than the stage's list keep the port registers within 40 ps of the mean arrival at
-# the slow corner, where the stock list left them 60 ps apart.
+# reading the SDC again. Larger tree buffers than the stage's list keep the port registers within
+# 40 ps of the mean arrival at the slow corner, where the stock list left them 60 ps apart.
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 \
   CTS_ARGS='-sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}' \
   PRE_CTS_TCL=flow/cts_pre.tcl \
@@ -17,11 +16,21 @@ CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 \
 REPAIR_SETTINGS = SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
 
 # ROUTING
-ROUTE_SETTINGS = POST_GLOBAL_ROUTE_TCL=flow/route_post_global.tcl
+ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL=flow/route_pre_global.tcl \
+  POST_GLOBAL_ROUTE_TCL=flow/route_post_global.tcl
 
-BACKEND = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=8 $(CTS_SETTINGS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)
+# FINISH
+FINISH_SETTINGS = PRE_FINAL_REPORT_TCL=flow/final_pre_report.tcl \
+  POST_FINAL_REPORT_TCL=flow/final_post_report.tcl
 
-.PHONY: cts grt route finish
+# The hooks save pictures through the GUI, which needs no display.
+# Eight threads while other runs share the machine; detailed routing gets twelve, as it runs alone.
+BACKEND_CORES ?= 8
+ROUTE_CORES ?= 12
+BACKEND = QT_QPA_PLATFORM=offscreen $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(BACKEND_CORES) \
+  $(CTS_SETTINGS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
+
+.PHONY: cts grt route eco finish views signoff
 
 # Each stage starts again from the saved database of the stage before, which is only built when missing.
 $(BACKEND_RESULTS)/3_place.odb:
@@ -40,4 +49,40 @@ $(BACKEND_RESULTS)/5_1_grt.odb:
 	$(MAKE) --no-print-directory grt
 
 route: | $(BACKEND_RESULTS)/5_1_grt.odb
-	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BACKEND_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory route
+
+# The repair starts from the filled route and replaces 5_route; the stamp says that it ran.
+eco: | $(BACKEND_RESULTS)/5_route.odb
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $(BACKEND_RESULTS)/5_4_eco.done
+
+$(BACKEND_RESULTS)/5_4_eco.done:
+	$(MAKE) --no-print-directory eco
+
+finish: | $(BACKEND_RESULTS)/5_4_eco.done
+	$(BACKEND) do-finish do-gds
+
+$(BACKEND_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory finish
+
+# SIGN-OFF
+# The command first, then the project's own checks on the same final database. Both always run; the
+# target fails if either does.
+signoff: | $(BACKEND_RESULTS)/6_final.odb
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/mvpn_disp || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# VIEWS
+views: | $(BACKEND_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	$(BACKEND) VIEWS_DIR=$(abspath $(VIEWS)) run RUN_SCRIPT=flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	for corner in SS TT FF; do \
+	  $(BACKEND) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner run RUN_SCRIPT=flow/views_model.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS)/mvpn_disp.gds
+	cp $(BACKEND_RESULTS)/6_final.v $(VIEWS)/mvpn_disp.v

@@ -53,7 +53,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.65
+# The cells fill about a sixth of the room between the macros. At 0.65 the placer packed them into the
+# spine and the channel mouths, and detailed routing of the first routed trial started with 16,713
+# violations, most of them M2 and M3 shorts and end-of-line rules at the cells' pins. A lower target
+# spreads them over the free room.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/stations.tcl

@@ -211,7 +211,7 @@ dict for {pair tap_buffer} $::pair_taps {
   }
   set correction 0.0
   set kept ""
-  for {set try 0} {$try < 4} {incr try} {
+  for {set try 0} {$try < 6 && [llength $candidates]} {incr try} {
     set ranked [lsort -real -index 0 [lmap candidate $candidates {
       list [expr {abs([lindex $candidate 0] + $correction - $target)}] {*}$candidate}]]
     lassign [lindex $ranked 0] miss estimate setting
@@ -221,45 +221,36 @@ dict for {pair tap_buffer} $::pair_taps {
     if {$kept eq "" || abs($offset - $target) < [lindex $kept 0]} {
       set kept [list [expr {abs($offset - $target)}] $setting]
     }
-    if {abs($offset - $target) < 10} break
+    if {[in_window $offset]} break
   }
   dict set pair_settings $pair [lindex $kept 1]
   try_tap $pair [lindex $kept 1]
 }
 
 # BUFFER SIZES
-# Larger buffers take the macros earlier. Each pair outside the window steps its macro buffers, then its
-# tap buffer, one size at a time towards the target, and keeps the best setting seen. The taps load the
-# tree that the other pairs hang on, so the steps run in passes.
-for {set pass 0} {$pass < 4} {incr pass} {
+# A pair still outside the window tries every size of its macro buffers, then of its tap buffer, and
+# keeps the best. Larger buffers are faster but load the tap more, so the step is not monotonic. The
+# taps load the tree that the other pairs hang on, so the sizing runs in passes.
+for {set pass 0} {$pass < 3} {incr pass} {
   set missed 0
   dict for {pair setting} $pair_settings {
     set offset [pair_offset $pair]
+    if {[in_window $offset]} continue
     set kept [list [expr {abs($offset - $target)}] $setting]
-    set seen [list $setting]
-    while {![in_window $offset] && [llength $seen] < 8} {
-      lassign $setting tap_name x y tap_master macro_master
-      set step [expr {$offset < $target ? 1 : -1}]
-      set macro_index [expr {[lsearch -exact $buffer_masters $macro_master] + $step}]
-      set tap_index [expr {[lsearch -exact $buffer_masters $tap_master] + $step}]
-      if {$macro_index >= 0 && $macro_index < [llength $buffer_masters]} {
-        set setting [lreplace $setting 4 4 [lindex $buffer_masters $macro_index]]
-      } elseif {$tap_index >= 0 && $tap_index < [llength $buffer_masters]} {
-        set setting [lreplace $setting 3 3 [lindex $buffer_masters $tap_index]]
-      } else {
-        break
+    foreach field {4 3} {
+      foreach master $buffer_masters {
+        set trial [lreplace [lindex $kept 1] $field $field $master]
+        if {$trial eq [lindex $kept 1]} continue
+        set offset [try_tap $pair $trial]
+        if {abs($offset - $target) < [lindex $kept 0]} {
+          set kept [list [expr {abs($offset - $target)}] $trial]
+        }
+        if {[in_window $offset]} break
       }
-      if {$setting in $seen} break
-      lappend seen $setting
-      set offset [try_tap $pair $setting]
-      if {abs($offset - $target) < [lindex $kept 0]} {
-        set kept [list [expr {abs($offset - $target)}] $setting]
-      }
+      if {[in_window $offset]} break
     }
     set setting [lindex $kept 1]
-    if {$setting ne [lindex $seen end]} {
-      set offset [try_tap $pair $setting]
-    }
+    set offset [try_tap $pair $setting]
     if {![in_window $offset]} {
       incr missed
     }
@@ -268,6 +259,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts "MACRO CLOCKS pass $pass: $missed pairs outside the window"
   if {$missed == 0} break
 }
+
 proc report_macro_offsets {} {
   dict for {pair macros} $::pair_macros {
     foreach macro $macros {

@@ -1,4 +1,4 @@
-include = "signoff/mvpn_disp.limits.toml"
+include = ["signoff/mvpn_disp.limits.toml", "signoff/mvpn_disp.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -51,3 +51,27 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The [power] sources (the chip's bumps over the block) are generated from the floorplan into
+# signoff/mvpn_disp.power.toml by 'make power-sources'.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt_regs.cmd_req", "u_mgmt_regs.cnt_req", "u_table_write.cmd_ack", "u_drop_counters.cnt_ack", "u_table_write.core_ready", "u_hdr_ingress.walks_drained"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_regs.staging_word*", "u_mgmt_regs.command*"]
+reason = "staging words and row command are held while the synchronized request is high and copied on its rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drop_counters.snapshot*"]
+reason = "the counter snapshot is held until the synchronized acknowledge completes the read"
