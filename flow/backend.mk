@@ -5,8 +5,9 @@ VIEWS ?= build/views
 # The port budgets follow the tree, so the tree step skips its own repair and the hook repairs after
 # reading the SDC again. Larger tree buffers than the stage's list keep the port registers within
 # 40 ps of the mean arrival at the slow corner, where the stock list left them 60 ps apart.
+CTS_FLAGS ?= -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 \
-  CTS_ARGS='-sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}' \
+  CTS_ARGS='$(CTS_FLAGS)' \
   PRE_CTS_TCL=flow/cts_pre.tcl \
   POST_CTS_TCL=flow/cts_post.tcl \
   FUNC_SDC=constraints/mvpn_disp_func.sdc \

@@ -52,6 +52,9 @@ proc macro_offset {macro corner} {
   return [expr {[launch_arrival $macro $corner] - [clock_arrival [get_pins -of_objects $macro -filter "is_clock"] $corner]}]
 }
 
+# PORT REGISTER CLOCKS
+source flow/cts_ports.tcl
+
 # MACRO CLOCKS
 # Each macro gets its own buffer at its clock pin, because the pin takes 25 fF and a few um of wire in
 # front of it break the clock slew limit. The buffers of a face-to-face pair hang on a tap buffer placed

@@ -1,0 +1,175 @@
+# PORT REGISTER CLOCKS
+# Sourced by flow/cts_post.tcl before the macros are hung on the tree. Port budgets count from the mean
+# clock arrival over all of a clock's registers, and sign-off holds the registers on port paths to within
+# 5% of the period of it. Two steps bring them there.
+
+set ::port_step_buffers 0
+
+# A new clock buffer at a place, fed from net_in, driving load_iterms (odb objects).
+proc port_clock_buffer {name master x y net_in load_iterms} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $net_in
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::port_step_buffers
+  return $buffer
+}
+
+# The ungated tree of a clock: nets reached from its port through buffers only (odb nets).
+proc ungated_tree_nets {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+  }
+  return $found
+}
+
+# LONG LEAF WIRES
+# The builder's last H-tree level drives its leaf buffers directly, so one level-3 buffer at x = 95 um fed
+# fourteen leaf buffers at the west edge over 85 um of wire each: those leaves came 100 to 150 ps after
+# the rest of the tree, and they clock the header port registers. Where a tree buffer drives two or more
+# buffers that lie over 40 um away and within 30 um of each other, one repeater at the group now drives
+# them.
+proc split_long_leaf_wires {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {40 * $dbu}]
+  set reach [expr {30 * $dbu}]
+  set count 0
+  foreach net [ungated_tree_nets $port] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distant {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far} {
+        lappend distant [list $distance $x $y $iterm]
+      }
+    }
+    set distant [lsort -real -decreasing -index 0 $distant]
+    while {[llength $distant] >= 2} {
+      lassign [lindex $distant 0] - sx sy
+      set group {}
+      set rest {}
+      foreach entry $distant {
+        lassign $entry - x y
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set distant $rest
+      if {[llength $group] < 2} continue
+      # the repeater stands at the group member nearest the group's centre, a place known to be free of macros
+      set cx [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set spot [lindex [lsort -real -index 0 [lmap entry $group {
+        list [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}] [lindex $entry 1] [lindex $entry 2]}]] 0]
+      set name port_clock_repeater_$count
+      port_clock_buffer $name BUFx16f_ASAP7_75t_R [lindex $spot 1] [lindex $spot 2] $net [lmap entry $group {lindex $entry 3}]
+      puts [format "PORT CLOCKS repeater %s drives %d buffers of %s, %.1f um from its driver" $name [llength $group] \
+        [$net getName] [expr {[lindex $group 0 0] / double($dbu)}]]
+      incr count
+    }
+  }
+  return $count
+}
+
+# PORT REGISTERS AND THE MEAN
+# Registers at the far end of the paths from or to a clock's ports, by their clock pins.
+proc port_register_pins {ports direction} {
+  set side [expr {$direction eq "in" ? "-from" : "-to"}]
+  set found {}
+  foreach path [find_timing_paths $side [get_ports $ports] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 16 -unique_paths_to_endpoint] {
+    set point [get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]
+    set cell [get_cells -quiet -of_objects $point]
+    if {$cell eq ""} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {$clock_pin ne "" && ![get_property $cell is_memory]} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_register_arrival {clock corner} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    lappend times [clock_arrival $pin $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# EARLY LEAVES
+# A leaf buffer whose port registers come more than 15 ps before the mean at SS gets delay buffers at
+# its input, one at a time, until it lies within 15 ps.
+proc delay_early_leaves {clock ports_in ports_out} {
+  set pins [concat [port_register_pins $ports_in in] [port_register_pins $ports_out out]]
+  set target [mean_register_arrival $clock slow]
+  set leaves {}
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} continue
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  puts [format "PORT CLOCKS %s: %d port registers on %d leaves, mean arrival of all registers %.1f ps at SS" \
+    $clock [llength $pins] [dict size $leaves] $target]
+  set count 0
+  dict for {leaf leaf_pins} $leaves {
+    set leaf_inst [[ord::get_db_block] findInst $leaf]
+    if {![string match BUF* [[$leaf_inst getMaster] getName]]} continue
+    for {set step 0} {$step < 6} {incr step} {
+      estimate_parasitics -placement
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {clock_arrival $pin slow}]] / [llength $leaf_pins]}]
+      set offset [expr {$mean - $target}]
+      puts [format "PORT CLOCKS leaf %s: %d port registers %+.1f ps from the mean" $leaf [llength $leaf_pins] $offset]
+      if {$offset > -15} break
+      set input [$leaf_inst findITerm A]
+      lassign [$leaf_inst getLocation] x y
+      port_clock_buffer port_clock_delay_$count BUFx4f_ASAP7_75t_R $x $y [$input getNet] [list $input]
+      incr count
+    }
+  }
+  return $count
+}
+
+set repeaters [split_long_leaf_wires clk]
+global_connect
+estimate_parasitics -placement
+set delays [delay_early_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}]
+global_connect
+estimate_parasitics -placement
+puts "PORT CLOCKS $repeaters repeaters and $delays delay buffers added"
