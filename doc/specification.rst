@@ -218,7 +218,7 @@ Clocks, gating and scan
 
 Both clocks have their own trees from pins on the north edge. The macros' clock pins hang on the register tree, and each macro is clocked 40 to 50 ps before its launching registers. The fakeram needs 50 ps of hold (55 ps with the 10% derate on its typical-only view) on 1,952 input pins (138 on each 256x128 and 74 on each 256x64). With the early macro clock, the launch clock-to-output at FF covers that hold alone, where a late macro clock would need four or five buffers on every pin. The offset is taken from the address stage, whose register sits beside the bank, and given to the read stage.
 
-Clock gates (``ICGx1`` behind ``clock_gate``, test enable from ``scan_en``) cover the header register, the stations, the walk contexts and the staging registers. Flops are synchronous-reset D flops, swapped to ``SDFHx1`` and stitched by location in eight chains that never mix clocks. Chains 0 to 6 are in the core domain and chain 7 in the management domain. Only the reset synchronizers stay out of the chains.
+Clock gates (``ICGx1`` behind ``clock_gate``, test enable from ``scan_en``) cover the stations, the walk contexts, the first-read queue, the skid entries and the staging registers. No clock-gate enable follows an input port: the header register and the replication output word load through a select, because a gate's enable is set up against the gate's own clock, which arrives ahead of the registers it feeds, and ``hdr_valid`` and ``rep_ready`` leave too little of the period for that. Flops are synchronous-reset D flops, swapped to ``SDFHx1`` and stitched by location in eight chains that never mix clocks. Chains 0 to 6 are in the core domain and chain 7 in the management domain. Only the reset synchronizers stay out of the chains.
 
 Floorplan
 ---------
@@ -226,6 +226,26 @@ Floorplan
 The outline is a 3.5:1 strip, long edges east-west. The egress buffer lies to the north and the port scheduler to the south. Headers enter on the west edge and requests leave on the east edge. The register port sits on the north edge, in its west third. Signals use M1 to M7, and M8 and M9 carry the chip's power.
 
 The plan's first outline assumed 8,000 um2 of standard cells. The first synthesis of the full design (``WALK_CONTEXTS`` = 24) gave 14,465 cells and 2,160 um2 of standard cells by cell outline, beside 19,663 um2 of macros (12 x 1,404.5 um2 for the 256x128 and 4 x 702.2 um2 for the 256x64). At the starting utilization of 52% that is a core of 42,016 um2, or 383.3 by 109.6 um at 3.5:1. The die adds a 2.16 um margin on every side (387.6 by 113.9 um). The outline script derives these figures from the synthesized netlist, and the outline is fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``bd10803``. The first full pass called for two changes after the trial netlist, both in the port registers (the header register and the replication output word load through a select instead of a clock gate); nothing else changed. At the frozen RTL, synthesis gives 15,053 cells, 16 of them macros. The outline script reads 2,213.8 um2 of standard cells by cell outline (scan flops included) and 19,662.7 um2 of macros from the floorplan's netlist, and at 52% it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Core
+     - 383.778
+     - 109.890
+   * - Die (2.16 um margin)
+     - 388.098
+     - 114.210
+
+That is 3.49:1 after rounding the width to sites and the height to rows, at 51.9% utilization. These figures come from the floorplan log of ``make place`` at ``bd10803`` (``OUTLINE`` lines) and are the outline to fix.
 
 The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, so every column is 84 um tall. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 109.6 - 84 = 25.6 um runs the full length above the macros and carries the long buses and the logic that is not a station. M5 to M7 also run over the macros, which block only M1 to M4.
 

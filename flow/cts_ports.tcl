@@ -1,7 +1,7 @@
 # PORT REGISTER CLOCKS
 # Sourced by flow/cts_post.tcl before the macros are hung on the tree. Port budgets count from the mean
 # clock arrival over all of a clock's registers, and sign-off holds the registers on port paths to within
-# 5% of the period of it. Two steps bring them there.
+# 5% of the period of it. Two steps bring them there: repeaters here, leaf offsets after the macros.
 
 set ::port_step_buffers 0
 
@@ -132,10 +132,19 @@ proc mean_register_arrival {clock corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# EARLY LEAVES
-# A leaf buffer whose port registers come more than 15 ps before the mean at SS gets delay buffers at
-# its input, one at a time, until it lies within 15 ps.
-proc delay_early_leaves {clock ports_in ports_out} {
+# LEAF OFFSETS
+# Run after the macros hang on the tree, whose tap buffers load it. A leaf buffer whose port registers
+# come more than 15 ps after the mean at SS, and that hangs on a repeater, has that repeater moved one
+# level up the tree, and back if that overshoots. A leaf whose port registers come more than 15 ps
+# before the mean gets delay buffers at its input, one at a time, until it lies within 15 ps.
+proc leaf_offset {leaf_pins target} {
+  estimate_parasitics -placement
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {clock_arrival $pin slow}]] / [llength $leaf_pins]}]
+  return [expr {$mean - $target}]
+}
+
+proc adjust_port_leaves {clock ports_in ports_out} {
+  set block [ord::get_db_block]
   set pins [concat [port_register_pins $ports_in in] [port_register_pins $ports_out out]]
   set target [mean_register_arrival $clock slow]
   set leaves {}
@@ -147,14 +156,42 @@ proc delay_early_leaves {clock ports_in ports_out} {
   }
   puts [format "PORT CLOCKS %s: %d port registers on %d leaves, mean arrival of all registers %.1f ps at SS" \
     $clock [llength $pins] [dict size $leaves] $target]
+
+  # late leaves under a repeater: the repeater moves up one level
+  set moved {}
+  dict for {leaf leaf_pins} $leaves {
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL" || ![string match BUF* [[$leaf_inst getMaster] getName]]} continue
+    set offset [leaf_offset $leaf_pins $target]
+    if {$offset <= 15} continue
+    set repeater [[[[$leaf_inst findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match port_clock_repeater_* [$repeater getName]] || [$repeater getName] in $moved} continue
+    set repeater_input [$repeater findITerm A]
+    set old_net [$repeater_input getNet]
+    set upper [[$old_net getFirstOutput] getInst]
+    set new_net [[$upper findITerm A] getNet]
+    $repeater_input disconnect
+    $repeater_input connect $new_net
+    set after [leaf_offset $leaf_pins $target]
+    if {abs($after) < abs($offset)} {
+      puts [format "PORT CLOCKS repeater %s moved from %s to %s: leaf %s %+.1f ps, was %+.1f ps" \
+        [$repeater getName] [$old_net getName] [$new_net getName] $leaf $after $offset]
+      lappend moved [$repeater getName]
+    } else {
+      $repeater_input disconnect
+      $repeater_input connect $old_net
+      puts [format "PORT CLOCKS repeater %s kept on %s: leaf %s would be %+.1f ps, is %+.1f ps" \
+        [$repeater getName] [$old_net getName] $leaf $after $offset]
+    }
+  }
+
+  # early leaves: delay buffers
   set count 0
   dict for {leaf leaf_pins} $leaves {
-    set leaf_inst [[ord::get_db_block] findInst $leaf]
-    if {![string match BUF* [[$leaf_inst getMaster] getName]]} continue
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL" || ![string match BUF* [[$leaf_inst getMaster] getName]]} continue
     for {set step 0} {$step < 6} {incr step} {
-      estimate_parasitics -placement
-      set mean [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {clock_arrival $pin slow}]] / [llength $leaf_pins]}]
-      set offset [expr {$mean - $target}]
+      set offset [leaf_offset $leaf_pins $target]
       puts [format "PORT CLOCKS leaf %s: %d port registers %+.1f ps from the mean" $leaf [llength $leaf_pins] $offset]
       if {$offset > -15} break
       set input [$leaf_inst findITerm A]
@@ -163,13 +200,12 @@ proc delay_early_leaves {clock ports_in ports_out} {
       incr count
     }
   }
-  return $count
+  global_connect
+  estimate_parasitics -placement
+  puts "PORT CLOCKS [llength $moved] repeaters moved up and $count delay buffers added"
 }
 
 set repeaters [split_long_leaf_wires clk]
 global_connect
 estimate_parasitics -placement
-set delays [delay_early_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}]
-global_connect
-estimate_parasitics -placement
-puts "PORT CLOCKS $repeaters repeaters and $delays delay buffers added"
+puts "PORT CLOCKS $repeaters repeaters added"

@@ -53,6 +53,7 @@ proc macro_offset {macro corner} {
 }
 
 # PORT REGISTER CLOCKS
+# Repeaters now; the port registers' leaves are set once the macros hang on the tree.
 source flow/cts_ports.tcl
 
 # MACRO CLOCKS
@@ -276,6 +277,8 @@ proc report_macro_offsets {} {
     }
   }
 }
+# The macro taps load the tree, so the port registers' leaves are set against the mean after them.
+adjust_port_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}
 report_macro_offsets
 
 # TIMING REPAIR
