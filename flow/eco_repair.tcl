@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
 # those move.
 remove_fillers
 global_route -start_incremental
+# Slew first: a long wire left behind by hold repair at global route gave one header register a
+# 335 ps input slew and 80 ps of setup time at global route (run record "Clock tree: port registers
+# and the mean arrival", run E).
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 2
 set locked {}
