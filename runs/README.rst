@@ -49,5 +49,50 @@ Runs
      - not run
      - not run
      - 23,202
+   * - Routing trial on the first tree (`record <trial_route.rst>`_)
+     - RTL ``a1662fa``, flow ``18224e8``
+     - detailed route, stopped in its fourth iteration
+     - -121.4 at global route
+     - -20,878 at global route
+     - +5.0 (tree stage)
+     - 0
+     - 2,212 router markers when stopped
+     - not recorded
+   * - Run B, tree stage (`record <clock_tree_ports.rst>`_)
+     - RTL ``bd10803``, flow ``2c8fa40``
+     - global route, stopped for run D
+     - -6.9 at the tree (10 ps repair margin)
+     - -31.7
+     - +5.0 after 2,592 buffers
+     - not reached
+     - not run
+     - 23,092 placed
+   * - Run C, tree clustering trial (`record <clock_tree_ports.rst>`_)
+     - RTL ``bd10803``
+     - clock tree
+     - +10.2 at the tree
+     - 0
+     - +5.0 after 2,502 buffers
+     - not run
+     - not run
+     - 
+   * - Run D, tree repeaters (`record <clock_tree_ports.rst>`_)
+     - RTL ``bd10803``, flow ``0fbc5de``
+     - detailed route, stopped for run E
+     - +22.6 at global route
+     - 0
+     - +4.9 at global route (FF)
+     - 0
+     - not run
+     - 23,389 at global route
+   * - Run E, port leaves after the macros (`record <clock_tree_ports.rst>`_)
+     - RTL ``bd10803``, flow ``e97d7f2``
+     - global route (this row); routed rows below
+     - -50.7 at global route
+     - -79.0
+     - -3.3 at global route (FF)
+     - 0
+     - 
+     - 23,376 at global route
 
-Area is standard cells and macros as placed. WNS is setup in ``func`` at SS with ideal clocks, scan flops, clock gates, 5% derates and 27 ps uncertainty.
+Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

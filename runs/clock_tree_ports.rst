@@ -44,3 +44,14 @@ The leaf offsets are now set after the macros hang on the tree: a late port leaf
    PORT CLOCKS 1 repeaters moved up and 2 delay buffers added
 
 Every port leaf then lay within 10 ps of the mean at SS.
+
+After the stage's timing repair and detailed placement, ``make check-clocks`` and the sign-off command's own ``mean_clock_arrival`` on the stage's database (estimated parasitics) gave:
+
+.. code-block:: text
+
+   port path     clock     registers      min     mean      max     skew    (SS)
+   hdr in        clk             171    521.9    532.4    535.8     13.9
+   rep in        clk             136    459.3    505.3    515.4     56.1
+   mean of all clk registers: 496.5 ps at SS, 299.3 ps at FF
+
+So the port registers lie 37 ps before to 39 ps after the mean at SS, and 39 ps either side at FF, inside the 44 ps that sign-off allows but with little to spare. The repair's 1,645 hold buffers at the tree were fewer than run B's 2,592. Setup after the stage: WNS -0.7 ps against the 10 ps margin. At global route: setup -50.7 ps at SS (one header register, 335 ps input slew behind a long wire), hold -3.3 ps at FF, after 818 more hold buffers; no overflow.
