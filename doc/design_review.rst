@@ -16,12 +16,12 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A macro clocked 40 ps after its launching register needs 103 ps of hold after launch at FF. Clock-to-output is 35 to 48 ps, so all 1,952 macro inputs miss hold by about 60 ps.
      - Blocking
      - Each macro is clocked 40 to 50 ps before its launching registers. The address stage pays and the read stage gains.
-     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). Partly met: the window is missed by four pairs, and hold at sign-off is not run yet (no routed database).
+     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). On the first routed run every macro is still ahead of its launching registers at SS and FF (``make check-clocks``). Sign-off hold fails at FF on 159 endpoints; the worst listed are header input registers, and which endpoints lie at macro inputs was not read out. Partly met: four pairs miss the window, and hold is not closed.
    * - R2
      - ``long_list_cycles_per_node`` over a whole run can never reach 1.0, because fill and drain run slower.
      - Blocking
      - Measured from the 32nd to the 96th transfer of 16 eight-node lists, divided by 64. The 16-cycle check applies only to the contention-free workload.
-     - Bench run ``test=long_lists`` prints ``long_list_cycles_per_node`` 1.0 on the RTL. Pass. Not yet run on the final netlist.
+     - Bench run ``test=long_lists`` prints ``long_list_cycles_per_node`` 1.0 on the RTL, and the sign-off gate simulation passes that run on the final netlist of the first routed run. Pass.
    * - R3
      - The request fields added to 130 bits on the 128-bit ``rep_data``.
      - Blocking
@@ -51,17 +51,17 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A walk context whose clock-gate enable stays low through reset never sees the synchronous reset, and sends a request that no header caused.
      - Serious
      - Every clock-gate enable of a flop group with a reset is ORed with its domain's reset.
-     - Bench ``test=random_start`` passes on the RTL. The sign-off command's gate simulation passes all twelve runs on the synthesized netlist of the frozen RTL ``bd10803`` from three random starts and from all ones. The final netlist is not made yet.
+     - Bench ``test=random_start`` passes on the RTL. The sign-off command's gate simulation passes all twelve runs on the synthesized and on the final netlist of the first routed run (frozen RTL ``bd10803``) from three random starts and from all ones. Pass.
    * - R9
      - East-west buses were planned on M7, which is vertical in this kit.
      - Serious
      - East-west buses on M6 and M4, drops on M5 and M7.
-     - The floorplan check holds the flow's layer settings to the bus plan. Pass on the placed design. The global-route congestion map of run E shows no overflow; detailed routing has not ended clean, so routed figures per layer are not made yet.
+     - The floorplan check holds the flow's layer settings to the bus plan. Pass on the placed design. The global-route congestion map of run E shows no overflow at a 15% reduction; the first routed run puts 154,000 um of wire on M6 and 16,000 um on M7, and its routing violations cluster over the OIF walk's contexts, so routing is not closed.
    * - R10
      - One feed point per bump 50 um apart scales to about 3.6% drop against the 3% limit.
      - Serious
      - M8 and M9 straps of 1.6 um or more, bumps modelled as their pad footprint.
-     - Sign-off power and IR with the bump sources. Not run yet.
+     - Sign-off power and IR on the first routed run, with 16 bumps a rail (80 points) on the M9 straps as sources: 2.22% (15.6 mV) at 92.7 mW. Pass.
    * - R11
      - A pending row write waiting for a free slot never finds one at line rate.
      - Minor

@@ -87,12 +87,21 @@ Runs
      - 23,389 at global route
    * - Run E, port leaves after the macros (`record <clock_tree_ports.rst>`_)
      - RTL ``bd10803``, flow ``e97d7f2``
-     - global route (this row); routed rows below
+     - global route
      - -50.7 at global route
      - -79.0
      - -3.3 at global route (FF)
      - 0
-     - 
+     - detailed route stopped at 521 router violations (`record <route_run_e.rst>`_)
      - 23,376 at global route
+   * - Run E, capped route to GDS (`record <route_run_e.rst>`_; whole sign-off run: `record <signoff_run1.rst>`_)
+     - RTL ``bd10803``, flow ``e97d7f2``, four router iterations
+     - GDS, no ECO
+     - -33.6 (flow's final report, extracted); -15.0 at sign-off
+     - -315.8
+     - -9.1 (FF), TNS -153.6
+     - 0
+     - 940 router violations
+     - 23,376
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

@@ -23,4 +23,10 @@ What follows from it
 --------------------
 
 - Global routing ran with the platform's 25% reduction lowered to 15% (``flow/route_pre_global.tcl``), which the routing trial needed to avoid overflow after timing repair. With that setting the global router fills gcells that detailed routing cannot realise, so "no overflow" at global route says little here. The next routability work is judged at global route with a stricter reduction.
-- A capped route (three iterations, passed on the command line as ``DETAILED_ROUTE_END_ITERATION=3``, not part of the committed flow) was started from the same global route to get first figures for the later stages.
+- Run G took run E's tree to global route with a 35% reduction on M2 to M7 instead of 15%. The router could not clear overflow: it ran four rounds of 30 extra iterations over about 50 minutes, dropping the double-spacing rule of four clock nets of the OIF walk's contexts on the way (``GRT-0273 Disabled NDR (to reduce congestion) for net: clknet_0_u_oif_walk.g_context[13].context_clock``), and was stopped. The congestion is real, worst at the OIF walk's contexts, and the floorplan or the placement there has to give it room.
+- A capped route (iterations 0 to 3, passed on the command line as ``DETAILED_ROUTE_END_ITERATION=3``, not part of the committed flow) was started from the same global route to get first figures for the later stages.
+
+Capped route
+------------
+
+The capped route repeated iterations 0 to 3 exactly (11,719, 2,747, 2,514 and 940 violations) and stopped there, with 940 router violations left in the database: 66.7 minutes on twelve threads, peak 21.9 GB. ``check_antennas`` found nothing (the kit's LEF has no antenna rules). The ECO stage was not run on it, since its own detailed route would face the same 940 violations.

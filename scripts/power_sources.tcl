@@ -70,6 +70,6 @@ foreach net {VDD VSS} {
     }
   }
   puts $out "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  puts "POWER SOURCES $net: [llength $chosen] bumps in 2 rows, [llength $points] points"
+  puts "POWER SOURCES $net: [expr {2 * [llength $chosen]}] bumps on [llength $chosen] straps in 2 rows, [llength $points] points"
 }
 close $out
