@@ -4,7 +4,7 @@
 
 ![Routed mvpn_disp (first routed run, capped route), 384 x 110 um core, supply nets hidden](runs/mvpn_disp_routed.png)
 
-The design is **not signed off**. The RTL is frozen at `bd10803`. The first full pass reached GDS on a detailed route capped at four router iterations (run E), and one whole `signoff run` in both modes at SS, TT and FF ended `SIGNOFF FAIL` with 20 checks passed and structure, crossings, routing, drc, lvs, slack, clocks, electrical and record failed, each listed in `signoff/pending` (`runs/signoff_run1.rst`). Each figure below names the run that made it; run records are in `runs/` (table in `runs/README.rst`). Figures come from run E (RTL `bd10803`, flow of `e97d7f2`, the route capped on the command line) unless a row says otherwise.
+The design is **not signed off**. The RTL is frozen at `bd10803`. The first full pass reached GDS on a detailed route capped at four router iterations (run E), and one whole `signoff run` in both modes at SS, TT and FF ended `SIGNOFF FAIL` with 20 checks passed and structure, crossings, routing, drc, lvs, slack, clocks, electrical and record failed; a second run with `--record` wrote `runs/signoff.csv` with the same figures. Every failing check is listed in `signoff/pending` (`runs/signoff_run1.rst`). Each figure below names the run that made it; run records are in `runs/` (table in `runs/README.rst`). Figures come from run E (RTL `bd10803`, flow of `e97d7f2`, the route capped on the command line) unless a row says otherwise.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Open:
 
 - Routability: detailed routing does not converge over the OIF walk's contexts (x 280 to 295 um, y 87 to 96 um), where global routing at a 35% reduction overflows (`runs/route_run_e.rst`). The first GDS comes from a route capped at four iterations, passed on the command line; the committed flow routes uncapped and has not finished. Routing, DRC and LVS fail there.
 - Timing: the ECO stage has not run; setup -15.0 ps, hold misses at all corners, 868 slew pins at SS. Port skew is 72.1 ps against 44.45 ps because the header registers come late once routed, and four macro pairs miss the 40 to 50 ps window.
-- Configuration entries with reasons for the ignored header bits (structure) and the qualified management-to-core crossings (crossings); `runs/signoff.csv` (record).
+- Configuration entries with reasons for the ignored header bits (structure) and the qualified management-to-core crossings (crossings).
 - `make signoff` and `make views` have not run end to end: the views scripts ran only on a global-route database (abstract and SDC), and `make signoff` depends on the uncapped route. `build/views` is not made.
 - The floorplan check passes at the committed pin constraints; the routed database of run E still has `scan_en` a few nm past the middle third (the check's line: `scan_en on the north edge at 258.7 um, planned north 129.4 to 258.7 um`), as placed before `97ab5d6`.
 
