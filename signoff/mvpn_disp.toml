@@ -75,3 +75,8 @@ reason = "staging words and row command are held while the synchronized request 
 scheme = "qualified"
 from = ["u_drop_counters.snapshot*"]
 reason = "the counter snapshot is held until the synchronized acknowledge completes the read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_regs.cnt_sel"]
+reason = "the counter select is loaded only when the counter-read handshake is idle, with the request's rise, and held through the four-phase handshake; the snapshot's clock gate opens on the synchronized request"
