@@ -80,3 +80,33 @@ reason = "the counter snapshot is held until the synchronized acknowledge comple
 scheme = "qualified"
 from = ["u_mgmt_regs.cnt_sel"]
 reason = "the counter select is loaded only when the counter-read handshake is idle, with the request's rise, and held through the four-phase handshake; the snapshot's clock gate opens on the synchronized request"
+
+# The header bits that the interface's header bit map ignores: the TTL and traffic class of the top label
+# stack entry, the same and the bottom-of-stack bit of the second entry, and bits 255 to 164.
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_data[0]", "hdr_data[1]", "hdr_data[2]", "hdr_data[3]", "hdr_data[4]", "hdr_data[5]",
+  "hdr_data[6]", "hdr_data[7]", "hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[32]",
+  "hdr_data[33]", "hdr_data[34]", "hdr_data[35]", "hdr_data[36]", "hdr_data[37]", "hdr_data[38]",
+  "hdr_data[39]", "hdr_data[40]", "hdr_data[41]", "hdr_data[42]", "hdr_data[43]", "hdr_data[164]",
+  "hdr_data[165]", "hdr_data[166]", "hdr_data[167]", "hdr_data[168]", "hdr_data[169]",
+  "hdr_data[170]", "hdr_data[171]", "hdr_data[172]", "hdr_data[173]", "hdr_data[174]",
+  "hdr_data[175]", "hdr_data[176]", "hdr_data[177]", "hdr_data[178]", "hdr_data[179]",
+  "hdr_data[180]", "hdr_data[181]", "hdr_data[182]", "hdr_data[183]", "hdr_data[184]",
+  "hdr_data[185]", "hdr_data[186]", "hdr_data[187]", "hdr_data[188]", "hdr_data[189]",
+  "hdr_data[190]", "hdr_data[191]", "hdr_data[192]", "hdr_data[193]", "hdr_data[194]",
+  "hdr_data[195]", "hdr_data[196]", "hdr_data[197]", "hdr_data[198]", "hdr_data[199]",
+  "hdr_data[200]", "hdr_data[201]", "hdr_data[202]", "hdr_data[203]", "hdr_data[204]",
+  "hdr_data[205]", "hdr_data[206]", "hdr_data[207]", "hdr_data[208]", "hdr_data[209]",
+  "hdr_data[210]", "hdr_data[211]", "hdr_data[212]", "hdr_data[213]", "hdr_data[214]",
+  "hdr_data[215]", "hdr_data[216]", "hdr_data[217]", "hdr_data[218]", "hdr_data[219]",
+  "hdr_data[220]", "hdr_data[221]", "hdr_data[222]", "hdr_data[223]", "hdr_data[224]",
+  "hdr_data[225]", "hdr_data[226]", "hdr_data[227]", "hdr_data[228]", "hdr_data[229]",
+  "hdr_data[230]", "hdr_data[231]", "hdr_data[232]", "hdr_data[233]", "hdr_data[234]",
+  "hdr_data[235]", "hdr_data[236]", "hdr_data[237]", "hdr_data[238]", "hdr_data[239]",
+  "hdr_data[240]", "hdr_data[241]", "hdr_data[242]", "hdr_data[243]", "hdr_data[244]",
+  "hdr_data[245]", "hdr_data[246]", "hdr_data[247]", "hdr_data[248]", "hdr_data[249]",
+  "hdr_data[250]", "hdr_data[251]", "hdr_data[252]", "hdr_data[253]", "hdr_data[254]", "hdr_data[255]"
+]
+reason = "header fields that the interface (Header link, hdr_data bit map) marks ignored: lse0 TTL and traffic class, lse1 TTL, bottom of stack and traffic class, bits 255 to 164"

@@ -50,7 +50,7 @@ Open:
 
 - Routability: detailed routing does not converge over the OIF walk's contexts (x 280 to 295 um, y 87 to 96 um), where global routing at a 35% reduction overflows (`runs/route_run_e.rst`). The first GDS comes from a route capped at four iterations, passed on the command line; the committed flow routes uncapped and has not finished. Routing, DRC and LVS fail there.
 - Timing: the ECO stage has not run; setup -15.0 ps, hold misses at all corners, 868 slew pins at SS. Port skew is 72.1 ps against 44.45 ps because the header registers come late once routed, and four macro pairs miss the 40 to 50 ps window.
-- An `[[allow]]` entry with its reason for the 115 unread inputs, the header bits that the interface marks ignored (structure). The crossings failure is mended: the counter select got a qualified entry, and `signoff run --only crossings` passes on the same database.
+- Mended after the whole run and checked with `--only` on the same database, not yet by a whole run: structure (the 115 unread inputs are header bits that the interface ignores, now under `[[allow]]`) and crossings (a qualified entry for the counter select).
 - `make signoff` and `make views` have not run end to end: the views scripts ran only on a global-route database (abstract and SDC), and `make signoff` depends on the uncapped route. `build/views` is not made.
 - The floorplan check passes at the committed pin constraints; the routed database of run E still has `scan_en` a few nm past the middle third (the check's line: `scan_en on the north edge at 258.7 um, planned north 129.4 to 258.7 um`), as placed before `97ab5d6`.
 
