@@ -96,7 +96,24 @@ proc split_long_leaf_wires {port} {
       set spot [lindex [lsort -real -index 0 [lmap entry $group {
         list [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}] [lindex $entry 1] [lindex $entry 2]}]] 0]
       set name port_clock_repeater_$count
-      port_clock_buffer $name BUFx16f_ASAP7_75t_R [lindex $spot 1] [lindex $spot 2] $net [lmap entry $group {lindex $entry 3}]
+      set repeater [port_clock_buffer $name BUFx16f_ASAP7_75t_R [lindex $spot 1] [lindex $spot 2] $net [lmap entry $group {lindex $entry 3}]]
+      # A group over 80 um from its driver gets a second repeater midway, out of the banks (in the spine
+      # above them): in run E, one repeater 113 um from its driver left its 13 leaves 75 ps after the mean
+      # once routed, where the estimate had said 4 ps.
+      set span [expr {abs([lindex $spot 1] - $dx) + abs([lindex $spot 2] - $dy)}]
+      if {$span > 2 * $far} {
+        set mx [expr {($dx + [lindex $spot 1]) / 2}]
+        set my [expr {($dy + [lindex $spot 2]) / 2}]
+        foreach inst [$block getInsts] {
+          if {![[$inst getMaster] isBlock]} continue
+          set box [$inst getBBox]
+          if {$mx >= [$box xMin] && $mx <= [$box xMax] && $my >= [$box yMin] && $my <= [$box yMax]} {
+            set my [expr {[$box yMax] + 2 * $dbu}]
+          }
+        }
+        port_clock_buffer ${name}_mid BUFx16f_ASAP7_75t_R $mx $my $net [list [$repeater findITerm A]]
+        puts [format "PORT CLOCKS repeater %s_mid halfway, %.1f um from the driver" $name [expr {$span / 2.0 / $dbu}]]
+      }
       puts [format "PORT CLOCKS repeater %s drives %d buffers of %s, %.1f um from its driver" $name [llength $group] \
         [$net getName] [expr {[lindex $group 0 0] / double($dbu)}]]
       incr count
@@ -135,7 +152,7 @@ proc mean_register_arrival {clock corner} {
 # LEAF OFFSETS
 # Run after the macros hang on the tree, whose tap buffers load it. A leaf buffer whose port registers
 # come more than 15 ps after the mean at SS, and that hangs on a repeater, has that repeater moved one
-# level up the tree, and back if that overshoots. A leaf whose port registers come more than 15 ps
+# level up the tree, again while that helps (at most three levels), and back if a move overshoots. A leaf whose port registers come more than 15 ps
 # before the mean gets delay buffers at its input, one at a time, until it lies within 15 ps.
 proc leaf_offset {leaf_pins target} {
   estimate_parasitics -placement
@@ -165,23 +182,38 @@ proc adjust_port_leaves {clock ports_in ports_out} {
     set offset [leaf_offset $leaf_pins $target]
     if {$offset <= 15} continue
     set repeater [[[[$leaf_inst findITerm A] getNet] getFirstOutput] getInst]
-    if {![string match port_clock_repeater_* [$repeater getName]] || [$repeater getName] in $moved} continue
-    set repeater_input [$repeater findITerm A]
-    set old_net [$repeater_input getNet]
-    set upper [[$old_net getFirstOutput] getInst]
-    set new_net [[$upper findITerm A] getNet]
-    $repeater_input disconnect
-    $repeater_input connect $new_net
-    set after [leaf_offset $leaf_pins $target]
-    if {abs($after) < abs($offset)} {
-      puts [format "PORT CLOCKS repeater %s moved from %s to %s: leaf %s %+.1f ps, was %+.1f ps" \
-        [$repeater getName] [$old_net getName] [$new_net getName] $leaf $after $offset]
-      lappend moved [$repeater getName]
-    } else {
+    if {![string match port_clock_repeater_* [$repeater getName]]} continue
+    # A repeater with a halfway repeater ahead of it moves by that one.
+    set ahead [[[$repeater findITerm A] getNet] getFirstOutput]
+    if {$ahead ne "NULL" && [[$ahead getInst] getName] eq "[$repeater getName]_mid"} {
+      set repeater [$ahead getInst]
+    }
+    if {[$repeater getName] in $moved} continue
+    # Up one level at a time while that brings the leaf nearer the mean, at most three levels.
+    for {set level 0} {$level < 3 && $offset > 15} {incr level} {
+      set repeater_input [$repeater findITerm A]
+      set old_net [$repeater_input getNet]
+      set upper_term [$old_net getFirstOutput]
+      if {$upper_term eq "NULL"} break
+      set new_net [[[$upper_term getInst] findITerm A] getNet]
+      if {$new_net eq "NULL"} break
       $repeater_input disconnect
-      $repeater_input connect $old_net
-      puts [format "PORT CLOCKS repeater %s kept on %s: leaf %s would be %+.1f ps, is %+.1f ps" \
-        [$repeater getName] [$old_net getName] $leaf $after $offset]
+      $repeater_input connect $new_net
+      set after [leaf_offset $leaf_pins $target]
+      if {abs($after) < abs($offset)} {
+        puts [format "PORT CLOCKS repeater %s moved from %s to %s: leaf %s %+.1f ps, was %+.1f ps" \
+          [$repeater getName] [$old_net getName] [$new_net getName] $leaf $after $offset]
+        if {[$repeater getName] ni $moved} {
+          lappend moved [$repeater getName]
+        }
+        set offset $after
+      } else {
+        $repeater_input disconnect
+        $repeater_input connect $old_net
+        puts [format "PORT CLOCKS repeater %s kept on %s: leaf %s would be %+.1f ps, is %+.1f ps" \
+          [$repeater getName] [$old_net getName] $leaf $after $offset]
+        break
+      }
     }
   }
 
