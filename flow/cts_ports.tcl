@@ -1,9 +1,38 @@
 # PORT REGISTER CLOCKS
-# Sourced by flow/cts_post.tcl before the macros are hung on the tree. Port budgets count from the mean
+# Procedures only. flow/cts_post.tcl sources them before the macros are hung on the tree, and the ECO stage
+# reads the port leaves again on the routed database. Port budgets count from the mean
 # clock arrival over all of a clock's registers, and sign-off holds the registers on port paths to within
 # 5% of the period of it. Two steps bring them there: repeaters here, leaf offsets after the macros.
 
 set ::port_step_buffers 0
+# Offsets come from estimated parasitics at the tree stage; a routed database keeps its extracted ones.
+if {![info exists ::port_clock_estimate]} {
+  set ::port_clock_estimate 1
+}
+
+# CLOCK ARRIVALS
+# A pin's rising clock arrival at one corner, midway between its early and late arrival.
+proc clock_arrival {pin corner} {
+  # the property query brings the arrivals up to date
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 921 "No $corner clock arrival at [get_full_name $pin]."
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
 
 # A new clock buffer at a place, fed from net_in, driving load_iterms (odb objects).
 proc port_clock_buffer {name master x y net_in load_iterms} {
@@ -155,13 +184,15 @@ proc mean_register_arrival {clock corner} {
 # level up the tree, again while that helps (at most three levels), and back if a move overshoots. A leaf whose port registers come more than 15 ps
 # before the mean gets delay buffers at its input, one at a time, until it lies within 15 ps.
 proc leaf_offset {leaf_pins target} {
-  estimate_parasitics -placement
+  if {$::port_clock_estimate} {
+    estimate_parasitics -placement
+  }
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $leaf_pins {clock_arrival $pin slow}]] / [llength $leaf_pins]}]
   return [expr {$mean - $target}]
 }
 
-proc adjust_port_leaves {clock ports_in ports_out} {
-  set block [ord::get_db_block]
+# The port registers' clock pins grouped by the leaf buffer that drives them (a dict), and the target.
+proc port_leaves {clock ports_in ports_out} {
   set pins [concat [port_register_pins $ports_in in] [port_register_pins $ports_out out]]
   set target [mean_register_arrival $clock slow]
   set leaves {}
@@ -173,6 +204,33 @@ proc adjust_port_leaves {clock ports_in ports_out} {
   }
   puts [format "PORT CLOCKS %s: %d port registers on %d leaves, mean arrival of all registers %.1f ps at SS" \
     $clock [llength $pins] [dict size $leaves] $target]
+  return [list $leaves $target]
+}
+
+# Delay buffers at the input of each leaf whose port registers come more than limit ps before the
+# target, one at a time, at most steps of them. Returns the number added; prefix names them.
+proc delay_early_leaves {leaves target limit steps prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {leaf leaf_pins} $leaves {
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL" || ![string match BUF* [[$leaf_inst getMaster] getName]]} continue
+    for {set step 0} {$step < $steps} {incr step} {
+      set offset [leaf_offset $leaf_pins $target]
+      puts [format "PORT CLOCKS leaf %s: %d port registers %+.1f ps from the mean" $leaf [llength $leaf_pins] $offset]
+      if {$offset > -$limit} break
+      set input [$leaf_inst findITerm A]
+      lassign [$leaf_inst getLocation] x y
+      port_clock_buffer ${prefix}_$count BUFx4f_ASAP7_75t_R $x $y [$input getNet] [list $input]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc adjust_port_leaves {clock ports_in ports_out} {
+  set block [ord::get_db_block]
+  lassign [port_leaves $clock $ports_in $ports_out] leaves target
 
   # late leaves under a repeater: the repeater moves up one level
   set moved {}
@@ -218,26 +276,8 @@ proc adjust_port_leaves {clock ports_in ports_out} {
   }
 
   # early leaves: delay buffers
-  set count 0
-  dict for {leaf leaf_pins} $leaves {
-    set leaf_inst [$block findInst $leaf]
-    if {$leaf_inst eq "NULL" || ![string match BUF* [[$leaf_inst getMaster] getName]]} continue
-    for {set step 0} {$step < 6} {incr step} {
-      set offset [leaf_offset $leaf_pins $target]
-      puts [format "PORT CLOCKS leaf %s: %d port registers %+.1f ps from the mean" $leaf [llength $leaf_pins] $offset]
-      if {$offset > -15} break
-      set input [$leaf_inst findITerm A]
-      lassign [$leaf_inst getLocation] x y
-      port_clock_buffer port_clock_delay_$count BUFx4f_ASAP7_75t_R $x $y [$input getNet] [list $input]
-      incr count
-    }
-  }
+  set count [delay_early_leaves $leaves $target 15 6 port_clock_delay]
   global_connect
   estimate_parasitics -placement
   puts "PORT CLOCKS [llength $moved] repeaters moved up and $count delay buffers added"
 }
-
-set repeaters [split_long_leaf_wires clk]
-global_connect
-estimate_parasitics -placement
-puts "PORT CLOCKS $repeaters repeaters added"

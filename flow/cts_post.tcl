@@ -10,29 +10,6 @@ source $::env(FUNC_SDC)
 set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# CLOCK ARRIVALS
-# A pin's rising clock arrival at one corner, midway between its early and late arrival.
-proc clock_arrival {pin corner} {
-  # the property query brings the arrivals up to date
-  get_property $pin arrival_max_rise
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop" [$path tag]]} {
-        lappend times [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    utl::error FLW 921 "No $corner clock arrival at [get_full_name $pin]."
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
 # The earliest clock arrival at the registers that launch a macro's inputs.
 proc launch_arrival {macro corner} {
   set inputs [get_pins -of_objects $macro -filter "direction==input && !is_clock"]
@@ -55,6 +32,10 @@ proc macro_offset {macro corner} {
 # PORT REGISTER CLOCKS
 # Repeaters now; the port registers' leaves are set once the macros hang on the tree.
 source flow/cts_ports.tcl
+set repeaters [split_long_leaf_wires clk]
+global_connect
+estimate_parasitics -placement
+puts "PORT CLOCKS $repeaters repeaters added"
 
 # MACRO CLOCKS
 # Each macro gets its own buffer at its clock pin, because the pin takes 25 fF and a few um of wire in

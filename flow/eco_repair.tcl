@@ -32,6 +32,25 @@ foreach inst [$block getInsts] {
 # those move.
 remove_fillers
 global_route -start_incremental
+
+# PORT REGISTER CLOCKS
+# The tree stage set the port registers' leaves on estimated parasitics. Read again on the extracted
+# ones, a leaf whose port registers come more than 20 ps before the mean at SS gets delay buffers at its
+# input, at most four; the legalization and routing below take them in. A late leaf is only reported,
+# since bringing it forward is a change at the tree stage.
+set ::port_clock_estimate 0
+source flow/cts_ports.tcl
+lassign [port_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}] port_leaf_pins port_target
+set port_delays [delay_early_leaves $port_leaf_pins $port_target 20 4 eco_port_clock_delay]
+set late_leaves 0
+dict for {leaf leaf_pins} $port_leaf_pins {
+  set offset [leaf_offset $leaf_pins $port_target]
+  if {$offset > 20} {
+    puts [format "ECO PORT CLOCKS late leaf %s: %d port registers %+.1f ps from the mean" $leaf [llength $leaf_pins] $offset]
+    incr late_leaves
+  }
+}
+puts "ECO PORT CLOCKS $port_delays delay buffers added, $late_leaves leaves late by more than 20 ps"
 # Slew first: a long wire left behind by hold repair at global route gave one header register a
 # 335 ps input slew and 80 ps of setup time at global route (run record "Clock tree: port registers
 # and the mean arrival", run E).
