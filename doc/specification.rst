@@ -247,7 +247,7 @@ The RTL is frozen at commit ``bd10803``. The first full pass called for two chan
 
 That is 3.49:1 after rounding the width to sites and the height to rows, at 51.9% utilization. These figures come from the floorplan log of ``make place`` at ``bd10803`` (``OUTLINE`` lines) and are the outline to fix.
 
-The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, so every column is 84 um tall. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 109.6 - 84 = 25.6 um runs the full length above the macros and carries the long buses and the logic that is not a station. M5 to M7 also run over the macros, which block only M1 to M4.
+The 256x128 macro is 16.72 by 84.0 um and stands upright. Two 256x64 macros (16.72 by 42.0 um each) are stacked in one column, two M4 tracks (0.096 um) apart, so the context columns are 84.096 um tall and the others 84 um. Abutted, the upper macro's lowest pin (48 nm above its edge) would lie 48 nm from the lower macro's M4 blockage, where wide metal needs 72 nm; the gap is a whole number of M4 tracks so that the upper macro's pins stay on track. The macros sit flush with the south core edge in face-to-face pairs. The west macro of a pair is mirrored (MY), so both pin edges face a shared 15 um channel, and a pair is 16.72 + 15 + 16.72 = 48.4 um wide. Pairs abut back to back. A spine of 109.6 - 84 = 25.6 um runs the full length above the macros and carries the long buses and the logic that is not a station. M5 to M7 also run over the macros, which block only M1 to M4.
 
 The seven pairs take 339.1 um of the 383.3 um width. The remaining 44.2 um is split into a 16 um header zone on the west, a 14.2 um gap between the (S,G) and OIF pairs for the RPF logic, and a 14 um output zone on the east. None of them is under the 14 um that a tap row needs.
 

@@ -36,6 +36,12 @@ export FLOORPLAN_EAST_ZONE = 14
 export FLOORPLAN_RPF_GAP = 14
 export MACRO_CHANNEL = 15
 export MACRO_HALO = 1.08
+# The two context macros of a column stand two M4 tracks (96 nm) apart: abutted, the upper one's lowest
+# pin (rd_out[0], 48 nm above its edge) lay 48 nm from the lower one's M4 blockage, where wide metal needs
+# 72 nm, and detailed routing ended on those two spacing violations (run F). The gap is a whole number of
+# M4 tracks, so that the upper macro's pins stay on track: at one row (0.27 um) the router found no path
+# to them (DRT-0255, run G).
+export MACRO_STACK_GAP = 0.096
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # The macros are fixed by flow/macros.tcl; the macro placer that runs after it only checks that the cells fit

@@ -281,3 +281,40 @@ proc adjust_port_leaves {clock ports_in ports_out} {
   estimate_parasitics -placement
   puts "PORT CLOCKS [llength $moved] repeaters moved up and $count delay buffers added"
 }
+
+# Routed database only: a leaf whose port registers come more than limit ps after the target tries the
+# next larger buffer for the leaf and then for the buffer that drives it, and keeps each swap that brings
+# the leaf nearer. Resized cells keep their place here; the caller legalizes them. Returns the swaps kept.
+proc speed_late_leaves {leaves target limit} {
+  set block [ord::get_db_block]
+  set sizes {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  set kept 0
+  dict for {leaf leaf_pins} $leaves {
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL"} continue
+    set offset [leaf_offset $leaf_pins $target]
+    if {$offset <= $limit} continue
+    set driver_term [[[$leaf_inst findITerm A] getNet] getFirstOutput]
+    set candidates [list $leaf_inst]
+    if {$driver_term ne "NULL"} {
+      lappend candidates [$driver_term getInst]
+    }
+    foreach inst $candidates {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      set larger [lindex $sizes [expr {$index + 1}]]
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+      set after [leaf_offset $leaf_pins $target]
+      if {$after < $offset} {
+        puts [format "PORT CLOCKS %s %s to %s: leaf %s %+.1f ps, was %+.1f ps" [$inst getName] $master $larger $leaf $after $offset]
+        set offset $after
+        incr kept
+      } else {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      }
+      if {$offset <= $limit} break
+    }
+  }
+  return $kept
+}

@@ -36,12 +36,14 @@ global_route -start_incremental
 # PORT REGISTER CLOCKS
 # The tree stage set the port registers' leaves on estimated parasitics. Read again on the extracted
 # ones, a leaf whose port registers come more than 20 ps before the mean at SS gets delay buffers at its
-# input, at most four; the legalization and routing below take them in. A late leaf is only reported,
-# since bringing it forward is a change at the tree stage.
+# input, at most four; one more than 20 ps after it tries a larger leaf buffer and a larger driver. The
+# legalization and routing below take them in. A leaf still late is reported.
 set ::port_clock_estimate 0
 source flow/cts_ports.tcl
 lassign [port_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}] port_leaf_pins port_target
 set port_delays [delay_early_leaves $port_leaf_pins $port_target 20 4 eco_port_clock_delay]
+set port_swaps [speed_late_leaves $port_leaf_pins $port_target 20]
+puts "ECO PORT CLOCKS $port_swaps larger buffers kept on late leaves"
 set late_leaves 0
 dict for {leaf leaf_pins} $port_leaf_pins {
   set offset [leaf_offset $leaf_pins $port_target]
@@ -56,7 +58,7 @@ puts "ECO PORT CLOCKS $port_delays delay buffers added, $late_leaves leaves late
 # and the mean arrival", run E).
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -89,20 +91,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO [dict size $touched] nets routed again"
+puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
 
-# ROUTING AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+# Every signal wire is then destroyed, and detailed routing starts again from the guides in a session of
+# its own (flow/eco_route.tcl), as the route stage does. Routing only the changed nets among the kept
+# wires went wrong on run F: 120 changed nets gave 273,411 violations by 30% of the first iteration and
+# 665,111 at its end, and the router crashed (signal 11). Routing everything again in this session ended
+# with the router's 2 violations, but sign-off's routing check then found thousands (Min_Area on M2 to M6,
+# corner spacing on M2 to M5).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-report_eco after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "ECO $destroyed signal wires destroyed"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc

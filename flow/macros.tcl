@@ -24,7 +24,7 @@ if {[dict size $context_banks] != 4 || [dict size $sg_banks] != 8 || [dict size 
 
 # PAIR COLUMNS
 # Each pair is a mirrored west column and a plain east column, pins facing the channel between them. The
-# context pair stacks ways 0 and 1 in its west column and ways 2 and 3 in its east column.
+# context pair stacks ways 0 and 1 in its west column and ways 2 and 3 in its east column, MACRO_STACK_GAP apart.
 set columns {}
 lappend columns [list [dict get $context_banks 0] [dict get $context_banks 1]] [list [dict get $context_banks 2] [dict get $context_banks 3]]
 foreach bank {0 1 2 3 4 5 6 7} {
@@ -59,7 +59,7 @@ foreach column $columns {
     $inst setOrient [expr {$west ? "MY" : "R0"}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight]}]
+    set y [expr {$y + [[$inst getMaster] getHeight] + round($::env(MACRO_STACK_GAP) * $dbu)}]
   }
   set x [expr {$x + $macro_width + ($west ? $channel : 0)}]
   incr index

@@ -128,7 +128,7 @@ if rpf_gap < round(number("FLOORPLAN_RPF_GAP") * dbu) - 1:
     fail("macros", f"RPF gap {um(rpf_gap):.3f} um, planned {setting('FLOORPLAN_RPF_GAP')} um")
 for (column, level), inst in sorted(columns.items()):
     x = core.xMin() + west_zone + column * macro_width + ((column + 1) // 2) * channel + (rpf_gap if column >= 10 else 0)
-    y = core.yMin() + level * inst.getMaster().getHeight()
+    y = core.yMin() + level * (inst.getMaster().getHeight() + round(number("MACRO_STACK_GAP") * dbu))
     orient = "MY" if column % 2 == 0 else "R0"
     box = inst.getBBox()
     if abs(box.xMin() - x) > 1 or abs(box.yMin() - y) > 1 or inst.getOrient() != orient:

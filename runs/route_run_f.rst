@@ -1,0 +1,111 @@
+Detailed routing of run F, the ECO stage, and the context macros' stack (runs F, G, H)
+===================================================================================
+
+Run F (RTL ``bd10803``, flow ``8a23c08``: station registers spread, record "Station registers and the
+routing cluster over the OIF walk") was the first run whose detailed route converged.
+
+Global route
+------------
+
+Judged at global route first, on one tree (4_cts of run F), two layer reductions (``5_1_grt.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduction on M2 to M7
+     - Overflow
+     - Wire (um)
+     - Setup WNS at SS
+     - Hold WNS at FF
+   * - 15% (committed before)
+     - 0
+     - 334,385
+     - +14.2 ps
+     - +5.0 ps
+   * - 30%
+     - 0
+     - 336,956
+     - +12.0 ps
+     - +5.0 ps
+
+Run E's placement had overflowed at 35% for 50 minutes; with the spread station registers 30% routes
+in under three minutes, so the flow now uses 30%, whose guides leave the detailed router more room.
+The tree stage was then run again with the port-leaf repeaters allowed to move up to three levels
+(flow ``c36896e``); its global route at 30% had no overflow, 337,151 um of wire, setup +10.5 ps at SS
+and hold +4.2 ps at FF. That tree is run F.
+
+Detailed route
+--------------
+
+Twelve threads, the flow's default of up to 64 iterations (``5_2_route.log``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6345.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 591.
+   [INFO DRT-0199]   Number of violations = 372.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 2.      (iterations 5 to 63)
+   Viol/Layer          M4
+   Metal Spacing        2
+   [INFO DRT-0267] cpu time = 04:04:17, elapsed time = 00:28:37, memory = 16822.66 (MB), peak = 19852.80 (MB)
+   Total wire length = 297707 um.
+
+The two that stayed (``5_route_drc.rpt``):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_ctx_lookup.u_bank0.u_macro net:u_ctx_lookup.u_bank1.rdata\[0\]
+     bbox = (34.8560, 44.1600) - (34.8800, 44.2080) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_ctx_lookup.u_bank2.u_macro net:u_ctx_lookup.u_bank3.rdata\[0\]
+     bbox = (49.8800, 44.1600) - (49.9040, 44.2080) on Layer M4
+
+Diagnosis: the context macros are stacked two to a column and abutted. The upper macro's lowest pin
+(``rd_out[0]``, M4, 48 to 72 nm above its lower edge) lies 48 nm from the lower macro's M4 blockage,
+and M4's spacing table asks 72 nm next to wide metal. No route can reach that pin legally, so the
+violation belongs to the floorplan.
+
+Fix, run G and run H
+--------------------
+
+Run G stacked the context macros one row (0.27 um) apart. Its detailed route stopped in the first
+iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_ctx_lookup.bank_addr\[1\] in worker of routeBox ( 47880 79800 ) ( 51870 83790 ).
+   Error: detail_route.tcl, 54 DRT-0255
+
+0.27 um is 5.625 M4 pitches (48 nm), so the upper macros' M4 pins fell between tracks, and M4 takes
+wires only on its tracks. The gap is now ``MACRO_STACK_GAP`` = 0.096 um, two M4 tracks
+(``flow/config.mk``, ``flow/macros.tcl``; the floorplan check places the upper macro with it too).
+Run H is built from the floorplan with it.
+
+ECO stage, first try on run F
+-----------------------------
+
+The ECO stage (``flow/eco_repair.tcl``) extracted run F's route and read (``5_4_eco.log``):
+
+.. code-block:: text
+
+   ECO before, slow: setup WNS 29.0 ps TNS 0.0 ps, hold WNS 2.0 ps TNS 0.0 ps
+   ECO before, fast: setup WNS 201.0 ps TNS 0.0 ps, hold WNS -4.4 ps TNS -32.0 ps
+   PORT CLOCKS clk: 439 port registers on 32 leaves, mean arrival of all registers 394.2 ps at SS
+   ECO PORT CLOCKS 2 delay buffers added, 0 leaves late by more than 20 ps
+
+On the extracted parasitics every port leaf lay within -20.2 to +15.0 ps of the mean at SS (run E: up
+to +75 ps), so the halfway repeaters and the moves up the tree hold once routed. Repair added 7 slew
+buffers and 51 hold buffers; 120 nets changed. Routing only those nets among the kept wires failed:
+
+.. code-block:: text
+
+       Completing 30% with 273411 violations.
+       Completing 100% with 665111 violations.
+   Error: checkConnectivity break, net _00000_
+   make[1]: *** [/opt/orfs/flow/Makefile:839: run] Error 139
+
+The stage now destroys every signal wire after the incremental global route and routes again from the
+guides.
