@@ -150,6 +150,7 @@ for inst in macros:
 
 # CHANNELS
 min_channel = round(number("MIN_CHANNEL") * dbu)
+stack_gap = round(number("MACRO_STACK_GAP") * dbu)
 for inst in macros:
     box = inst.getBBox()
     west = [box.xMin() - core.xMin()]
@@ -168,6 +169,9 @@ for inst in macros:
             north.append(ob.yMin() - box.yMax())
     for side, gaps in (("west", west), ("east", east), ("north", north)):
         gap = min(gaps)
+        # The stacked context macros stand MACRO_STACK_GAP apart, inside their halos: no channel for cells.
+        if side == "north" and abs(gap - stack_gap) <= 1:
+            continue
         if 0 < gap < min_channel:
             fail("channels", f"{um(gap):.3f} um {side} of {plain(inst.getName())}, under {um(min_channel):g} um")
 
