@@ -53,6 +53,31 @@ dict for {leaf leaf_pins} $port_leaf_pins {
   }
 }
 puts "ECO PORT CLOCKS $port_delays delay buffers added, $late_leaves leaves late by more than 20 ps"
+
+# CLOCK PIN SLEW
+# The limit is 60 ps at TT. Run F's whole sign-off run found one register clock pin at 60.6 ps there,
+# 69.6 ps at SS on the extracted parasitics, while every other register's stayed under 45 ps at SS. A
+# register clock pin over 60 ps at SS gets its driver one size larger, up to BUFx24.
+set clock_sizes {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set slew_swaps 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= 60} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set index [lsearch -exact $clock_sizes $master]
+  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+    puts [format "ECO CLOCK SLEW %s %.1f ps at SS, driver %s (%s) not resized" [get_full_name $pin] $slew [get_full_name $cell] $master]
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */[lindex $clock_sizes [expr {$index + 1}]]] 0]
+  puts [format "ECO CLOCK SLEW %s %.1f ps at SS: %s %s to %s, now %.1f ps" [get_full_name $pin] $slew [get_full_name $cell] \
+    $master [lindex $clock_sizes [expr {$index + 1}]] [get_property $pin slew_max]]
+  incr slew_swaps
+}
+puts "ECO CLOCK SLEW $slew_swaps drivers resized"
 # Slew first: a long wire left behind by hold repair at global route gave one header register a
 # 335 ps input slew and 80 ps of setup time at global route (run record "Clock tree: port registers
 # and the mean arrival", run E).
