@@ -15,6 +15,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before extraction, which drops the router's patches from the wires: written
+# after it, run H's first ECO route lost every patch, and sign-off's routing check failed on them.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -27,5 +32,3 @@ foreach corner $::env(CORNERS) {
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
     [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -103,5 +103,32 @@ Runs
      - 0
      - 940 router violations
      - 23,376
+   * - Run F, station registers spread (`record <placement_stations.rst>`_; route: `record <route_run_f.rst>`_)
+     - RTL ``bd10803``, flow ``8a23c08``
+     - detailed route, then ECO (first two tries of the stage)
+     - +10.5 at global route; +29.0 extracted before the ECO
+     - 0
+     - +4.2 at global route (FF); -4.4 extracted before the ECO (FF)
+     - 0 at a 30% reduction
+     - 2 router violations (M4 spacing at the stacked context macros)
+     - not recorded
+   * - Run G, context macros one row apart (`record <route_run_f.rst>`_)
+     - flow before ``7f28724``
+     - detailed route, stopped by DRT-0255 in its first iteration
+     - not reached
+     - 
+     - 
+     - 0
+     - pins off the M4 tracks
+     - 
+   * - Run H, context macros two M4 tracks apart (`record <route_run_f.rst>`_)
+     - RTL ``bd10803``, flow ``7f28724``
+     - detailed route
+     - +10.6 at global route; -3.1 extracted (ORFS extraction, before the ECO)
+     - -11.0 extracted
+     - +5.0 at global route (FF); -2.6 extracted (FF)
+     - 0 at a 30% reduction
+     - 0 router violations; sign-off's routing check passes on the route (6 of 6)
+     - 
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

@@ -109,3 +109,30 @@ buffers and 51 hold buffers; 120 nets changed. Routing only those nets among the
 
 The stage now destroys every signal wire after the incremental global route and routes again from the
 guides.
+
+ECO stage, second try on run F, and a whole sign-off run
+--------------------------------------------------------
+
+The second try destroyed every signal wire after the incremental global route and ran the detailed
+router again in the same session. It ended as the first route had, on the 2 M4 spacing violations
+at the stacked context macros, and the stage's extracted timing read setup +27.1 ps at SS and hold
++0.1 ps at FF. ``make finish`` and a whole ``signoff run`` (seven jobs) followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mvpn_disp (not signed off): 22 passed; failed: slack, record; open: routing, drc, lvs, clocks, electrical
+
+- slack: every setup and hold item passed in both modes at SS, TT and FF; the check failed only because
+  the pending row for slack no longer covered a failure.
+- clocks: port skew passed at every corner; clock-pin slew was 60.6 ps at TT on one pin
+  (``u_oif_walk.load_length[4]``) against 60 ps.
+- electrical: 8 pins over the slew limit at SS (worst 506 ps) and 1 over the capacitance limit.
+- routing: sign-off's router check found thousands of faults that the router had not reported, among them
+  16,659 Min_Area on M2 and 957 corner spacing on M3, spread over the whole block; drc found 10,300
+  V1 enclosures by M2 and corner spacing on M2 and M3 in the windows drawn; lvs and drc found 2 wires of
+  the database missing from the GDS.
+
+On run H the same check passed on the route before any ECO (``signoff run --only routing`` on
+``5_route.odb``: 6 of 6), so the damage came from routing again in the ECO's own session, whose cause
+was not found. The ECO stage now writes the repaired, unwired database with its guides
+(``5_4_eco_grt.odb``) and routes it in a second session (``flow/eco_route.tcl``) as the route stage does.
