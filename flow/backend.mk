@@ -55,11 +55,11 @@ route: | $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory route
 
-# The repair starts from the filled route, the route runs in a session of its own and replaces 5_route;
-# the stamp says that it ran.
+# The route is extracted in a session of its own; the repair then starts from the filled route and
+# replaces 5_route. The stamp says that it ran.
 eco: | $(BACKEND_RESULTS)/5_route.odb
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	touch $(BACKEND_RESULTS)/5_4_eco.done
 
 $(BACKEND_RESULTS)/5_4_eco.done:

@@ -3,11 +3,9 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# From flow/eco_extract.tcl: extracting here would drop the router's patches from the kept wires.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 proc report_eco {when} {
@@ -81,7 +79,9 @@ puts "ECO CLOCK SLEW $slew_swaps drivers resized"
 # Slew first: a long wire left behind by hold repair at global route gave one header register a
 # 335 ps input slew and 80 ps of setup time at global route (run record "Clock tree: port registers
 # and the mean arrival", run E).
-repair_design
+# Slew and capacitance with 20% margin: the routed wires that the sign-off extraction reads come out
+# longer than this extraction's on a few nets (run H: 9 pins over at SS after a repair without margin).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 set locked {}
@@ -119,21 +119,52 @@ dict for {name net} $touched {
 puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
 
-# Every signal wire is then destroyed, and detailed routing starts again from the guides in a session of
-# its own (flow/eco_route.tcl), as the route stage does. Routing only the changed nets among the kept
-# wires went wrong on run F: 120 changed nets gave 273,411 violations by 30% of the first iteration and
-# 665,111 at its end, and the router crashed (signal 11). Routing everything again in this session ended
-# with the router's 2 violations, but sign-off's routing check then found thousands (Min_Area on M2 to M6,
-# corner spacing on M2 to M5).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# ROUTING AND FILL
+# Only the changed nets are routed again, among the kept wires. The first try of this stage failed here
+# (run F: 273,411 violations by 30% of the first iteration, then a crash) because it had extracted the
+# database in this session, which drops the patches of every kept wire. Routing everything again from
+# the guides in a session of its own worked (run H, 0 router violations) but took about 35 minutes.
+# A pin that the router finds without an access point stops it (DRT-1231, on run H's third try: the SE
+# pin of a counter snapshot flop, on a net that the repair had not touched). That net loses its wires
+# too, and the route runs again, at most five times.
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  # The error carries only its id; the pin is named in the stage's log, which the flow writes as it runs.
+  set log_text ""
+  catch {
+    set log_file [open $::env(LOG_DIR)/5_4_eco.log]
+    set log_text [read $log_file]
+    close $log_file
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
+  if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
+    error $message
+  }
+  set pin_name [lindex $found end]
+  # (the log gives the database's own name, brackets escaped as findInst wants them)
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "ECO DRT-1231 on $pin_name: net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO $destroyed signal wires destroyed"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# TIMING AFTER THE EDIT
+# Extraction comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_eco after

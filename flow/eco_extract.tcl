@@ -1,0 +1,9 @@
+# ECO EXTRACTION
+# The first session of the ECO stage only extracts the routed database and writes the SPEF. Extraction
+# drops the router's patches from the wires it reads, so the repair session reads this SPEF and never
+# extracts the wires that it keeps (run H: a database written after extraction had lost every patch).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
