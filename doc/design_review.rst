@@ -16,7 +16,7 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A macro clocked 40 ps after its launching register needs 103 ps of hold after launch at FF. Clock-to-output is 35 to 48 ps, so all 1,952 macro inputs miss hold by about 60 ps.
      - Blocking
      - Each macro is clocked 40 to 50 ps before its launching registers. The address stage pays and the read stage gains.
-     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). On the first routed run every macro is still ahead of its launching registers at SS and FF (``make check-clocks``). Sign-off hold fails at FF on 159 endpoints; the worst listed are header input registers, and which endpoints lie at macro inputs was not read out. Partly met: four pairs miss the window, and hold is not closed.
+     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). On the first routed run every macro is still ahead of its launching registers at SS and FF (``make check-clocks``). Sign-off hold fails at FF on 159 endpoints; the worst listed are header input registers, and which endpoints lie at macro inputs was not read out. Partly met: four pairs miss the window, and hold is not closed. Run H (flow ``7f28724``): the tree stage's last ``MACRO OFFSET`` lines put six (S,G) macros and two OIF macros in the window at FF (40.2 to 48.9 ps), two OIF macros at 51.6 and 52.4 ps, (S,G) station 0's pair at 57.1 and 57.6 ps and the context macros at 56.3 to 64.8 ps; ``make check-clocks`` on its routed database passes (every macro ahead at SS and FF), and whole sign-off run 2 misses hold only on four ``scan_in`` endpoints at FF (-3.6 ps), none at a macro input. Still partly met: eight macros lie outside the window.
    * - R2
      - ``long_list_cycles_per_node`` over a whole run can never reach 1.0, because fill and drain run slower.
      - Blocking
@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers who had no part in it and go
      - East-west buses were planned on M7, which is vertical in this kit.
      - Serious
      - East-west buses on M6 and M4, drops on M5 and M7.
-     - The floorplan check holds the flow's layer settings to the bus plan. Pass on the placed design. The global-route congestion map of run E shows no overflow at a 15% reduction; the first routed run puts 154,000 um of wire on M6 and 16,000 um on M7, and its routing violations cluster over the OIF walk's contexts, so routing is not closed.
+     - The floorplan check holds the flow's layer settings to the bus plan. Pass on the placed design. The global-route congestion map of run E shows no overflow at a 15% reduction; the first routed run puts 154,000 um of wire on M6 and 16,000 um on M7, and its routing violations cluster over the OIF walk's contexts, so routing was not closed there. Run H: with the station registers spread, global routing had no overflow at a 30% reduction, detailed routing ended with 0 violations, and whole sign-off run 2 passed routing, DRC and LVS; 58,936 um of wire on M6 and 362 um on M7. Pass.
    * - R10
      - One feed point per bump 50 um apart scales to about 3.6% drop against the 3% limit.
      - Serious

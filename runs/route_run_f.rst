@@ -136,3 +136,42 @@ On run H the same check passed on the route before any ECO (``signoff run --only
 ``5_route.odb``: 6 of 6), so the damage came from routing again in the ECO's own session, whose cause
 was not found. The ECO stage now writes the repaired, unwired database with its guides
 (``5_4_eco_grt.odb``) and routes it in a second session (``flow/eco_route.tcl``) as the route stage does.
+
+ECO stage on run H
+------------------
+
+Run H's route (0 router violations) read, on the stage's extraction, setup -3.1 ps at SS on 11
+endpoints (TNS -11.0 ps) and hold -2.6 ps at FF (TNS -6.9 ps); seven port leaves came 40.5 to 42.4 ps
+after the mean at SS. Larger leaf buffers and drivers did not bring them forward and were put back
+(``ECO PORT CLOCKS 0 larger buffers kept on late leaves``).
+
+- Third try (every wire routed again in a session of its own, database written after extraction):
+  0 router violations, then setup +21.4 ps at SS and hold +1.3 ps at FF on the stage's extraction.
+  Sign-off's routing check failed on it and said why:
+
+  .. code-block:: text
+
+     note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+  The same extraction at the start of the first try's session had stripped the patches of every kept
+  wire, which is what the router met there (273,411 violations, then the crash). On that database,
+  ``signoff run --only slack,clocks,electrical`` passed slack in both modes at every corner and found
+  port skew 47.8 ps at SS on 2 of 323 port registers (TT and FF passed), clock-pin slew passed, and
+  9 pins over the slew limit at SS (worst 414 ps) and 3 at FF (323 ps).
+- The third try again with the database written before extraction was stopped in its second
+  iteration, for time.
+- Fourth try (the committed stage: extraction in a session of its own, only the 386 changed nets routed
+  again, 20% slew and capacitance margin in the repair): 2,190 and then 522 router violations after
+  iterations 0 and 1; iteration 2 stopped on a pin without an access point:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_drop_counters.snapshot\[7\]$_DFF_P_/SE does not have access point
+     Error: eco_repair.tcl, 127 DRT-1231
+
+  The stage now destroys that pin's net's wires and routes again, up to five times. That version has
+  not run.
+
+The final database of this session is run H's route without an ECO (``make finish`` with the ECO stamp
+taken as made, ``-o .../5_4_eco.done``): the flow's final report reads setup -3.1 ps at SS and hold
+-2.6 ps at FF. Its whole sign-off run is recorded in ``runs/signoff_run2.rst``.

@@ -3,16 +3,16 @@ mvpn_disp,bench_first_request_cycles,13
 mvpn_disp,bench_header_interval_cycles,2
 mvpn_disp,bench_long_list_cycles_per_node,1
 mvpn_disp,bench_node_gap_cycles,3
-mvpn_disp,cell_area_um2,3503.44
+mvpn_disp,cell_area_um2,3416.34
 mvpn_disp,core_area_um2,42173.4
 mvpn_disp,die_area_um2,44324.7
 mvpn_disp,excepted_endpoints,887
 mvpn_disp,exceptions,12
-mvpn_disp,hold_slack_ns,-0.022214
+mvpn_disp,hold_slack_ns,-0.003579
 mvpn_disp,max_delays_ns,9.724
 mvpn_disp,period_ns,0.889
-mvpn_disp,power_mw,92.6956
-mvpn_disp,setup_slack_ns,-0.015013
+mvpn_disp,power_mw,92.5247
+mvpn_disp,setup_slack_ns,0.00571
 mvpn_disp,synth_cells,15037
 mvpn_disp,timed_endpoints,21212
-mvpn_disp,wire_length_um,507428
+mvpn_disp,wire_length_um,298921
