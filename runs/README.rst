@@ -121,14 +121,14 @@ Runs
      - 0
      - pins off the M4 tracks
      - 
-   * - Run H, context macros two M4 tracks apart (`record <route_run_f.rst>`_)
+   * - Run H, context macros two M4 tracks apart (`record <route_run_f.rst>`_; whole sign-off run 2: `record <signoff_run2.rst>`_)
      - RTL ``bd10803``, flow ``7f28724``
-     - detailed route
-     - +10.6 at global route; -3.1 extracted (ORFS extraction, before the ECO)
-     - -11.0 extracted
-     - +5.0 at global route (FF); -2.6 extracted (FF)
+     - GDS without an ECO (the ECO stage stopped on DRT-1231); whole sign-off run 2
+     - +10.6 at global route; -3.1 on the flow's extraction; +5.7 at sign-off
+     - 0 at sign-off
+     - +5.0 at global route (FF); -3.6 at sign-off (FF, 4 endpoints, -10.5 in all)
      - 0 at a 30% reduction
-     - 0 router violations; sign-off's routing check passes on the route (6 of 6)
-     - 
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 3,416 cells (sign-off's cell area) and 19,663 macros
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

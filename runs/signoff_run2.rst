@@ -29,7 +29,14 @@ signoff/mvpn_disp.toml -j 10 --record``, signoff 1.6d, against the pending rows 
 - record: figures written to ``runs/signoff.csv`` (17 figures), not compared in a recording run.
 
 The pending rows were then set to these figures, and ``signoff run --only routing,drc,lvs,slack,clocks,electrical``
-was run against them (result in the README).
+was run against them (``-j 8``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 59 s
+   PASS  routing      6 of 6 items passed, 176 s
+   PASS  drc          3 of 3 items passed, 347 s
+   SIGNOFF PARTIAL mvpn_disp (not signed off): 3 passed; open: slack, clocks, electrical; not run: ...
 
 The project's own checks on the same database (``make own-checks``): all 7 passed — four-state (RTL and
 netlist, 0 unknown in 2,015 samples), scan (8 chains, 4,322 flops, 523 bits compared), latency (13 and 3

@@ -4,7 +4,7 @@
 
 ![Routed mvpn_disp (run H), 384 x 110 um core, supply nets hidden](runs/mvpn_disp_routed.png)
 
-The design is **not signed off**. The RTL is frozen at `bd10803`. Run H (flow `7f28724` through detailed route) routed with no router violation, and its whole `signoff run` in both modes at SS, TT and FF (run 2, recorded into `runs/signoff.csv`) passed routing, DRC and LVS for the first time. Three checks stay open with small misses, because the ECO stage did not complete in this session and run H went to GDS without it: hold (-3.6 ps at FF on 4 scan-input endpoints), port skew (47.3 ps against 44.45 ps on 2 of 323 port registers at SS) and slew (18 pins at SS). Each is in `signoff/pending` with its figure (`runs/signoff_run2.rst`). Figures below come from run H and whole sign-off run 2 unless a row says otherwise; the documents and records are at the commit that adds this paragraph, the flow that built run H at `7f28724` (the ECO stage changed after it and has not completed a run).
+The design is **not signed off**. The RTL is frozen at `bd10803`. Run H (flow `7f28724` through detailed route) routed with no router violation, and its whole `signoff run` in both modes at SS, TT and FF (run 2, recorded into `runs/signoff.csv`) passed routing, DRC and LVS for the first time. Three checks stay open with small misses, because the ECO stage did not complete in this session and run H went to GDS without it: hold (-3.6 ps at FF on 4 scan-input endpoints), port skew (47.3 ps against 44.45 ps on 2 of 323 port registers at SS) and slew (18 pins at SS). Each is in `signoff/pending` with its figure (`runs/signoff_run2.rst`); `signoff run --only routing,drc,lvs,slack,clocks,electrical` against those rows on the same database ended `SIGNOFF PARTIAL` with routing, DRC and LVS passed and the three checks open, none failed. Figures below come from run H and whole sign-off run 2 unless a row says otherwise; the documents and records are at the commit that adds this paragraph, the flow that built run H at `7f28724` (the ECO stage changed after it and has not completed a run).
 
 ## Targets and results
 
