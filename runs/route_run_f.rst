@@ -175,3 +175,14 @@ after the mean at SS. Larger leaf buffers and drivers did not bring them forward
 The final database of this session is run H's route without an ECO (``make finish`` with the ECO stamp
 taken as made, ``-o .../5_4_eco.done``): the flow's final report reads setup -3.1 ps at SS and hold
 -2.6 ps at FF. Its whole sign-off run is recorded in ``runs/signoff_run2.rst``.
+
+A fifth try ran the committed stage on the same database (fourteen threads). It repeated the fourth try
+(2,190 and 522 violations), met the same DRT-1231, and the retry took effect:
+
+.. code-block:: text
+
+   ECO DRT-1231 on u_drop_counters.snapshot\[7\]$_DFF_P_/SE: net net10922 routed again
+   [INFO DRT-0199]   Number of violations = 2768.
+
+The router then started again from its first iteration; the try was still routing when this record was
+written, and its result is not known.
