@@ -88,4 +88,4 @@ The plan was reviewed before design work by readers who had no part in it and go
      - The reset is ORed only into gates whose flops have a reset. The staging, command and snapshot gates are held closed during their own domain's reset.
      - Bench ``test=write_reset_steps`` steps ``mgmt_rst_n`` over a row-write crossing and checks the row by lookup, old or new and never mixed. Pass on the RTL.
 
-The budgets reader also judged the locked planned size of 100,000 cells too loose against the planned 50,000. It stands, because the size check is a ceiling and synthesis settings alone move the count by about half. The placed count is tracked against 50,000 in the runs table.
+The budgets reader also judged the first size limit of 100,000 cells too loose against the first estimate of 50,000. The estimate was later corrected to about 23,000 placed cells and the limit to 46,000 (specification, *Throughput*). The size check is a ceiling, and the placed count is tracked in the runs table.

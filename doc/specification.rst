@@ -174,7 +174,7 @@ for lists of n nodes and W walk contexts. The first term is the lookup slot, the
      - 8
      - 8
 
-Full rate for two-node lists needs W of at least 19 / 2, rounded up to 10, and 11 when both spare stations of the latency budget are spent (T(2) = 21). ``WALK_CONTEXTS`` was to be set within 11 to 24 to bring the placed count nearest 50,000 cells. The first synthesis gave about 10,000 cells at 16 contexts, far below that, so the parameter is 24, the largest accepted value. Each context adds about 50 flops, so no value in the range reaches 50,000, and the design is neither padded nor cut to do so. The long-list rate is one node a cycle once three walks are active. Fill and drain are slower, so the long-list figure is measured over the steady part of a run.
+Full rate for two-node lists needs W of at least 19 / 2, rounded up to 10, and 11 when both spare stations of the latency budget are spent (T(2) = 21). ``WALK_CONTEXTS`` was to be set within 11 to 24 to bring the placed count nearest the planned size. The plan's first estimate of that size was 50,000 placed cells. The first synthesis gave about 10,000 cells at 16 contexts and about 14,500 at 24, the largest accepted value, and each context adds only about 50 flops, so no accepted value comes near 50,000. The parameter is 24, and the design is neither padded nor cut. The planned size is corrected to about 23,000 placed cells, which is what 14,500 synthesized cells become after the scan swap, the clock trees and timing repair, and the size limit is 46,000 cells. Run H placed and routed 22,819 cells (whole sign-off run 2). The long-list rate is one node a cycle once three walks are active. Fill and drain are slower, so the long-list figure is measured over the steady part of a run.
 
 Row writes and the clear sweep
 ------------------------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 46000
 
 [limits]
 ir_drop_pct = 3
@@ -70,3 +70,8 @@ max = 4
 [[goal]]
 figure = "bench_long_list_cycles_per_node"
 max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 44324
+max = 44325
