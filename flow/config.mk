@@ -69,6 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/stations.tcl
 export PRE_RESIZE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/place_repair.tcl
+# Repair aims 20% under the slew and capacitance limits: the routed wires that sign-off extracts come
+# out slower than the placement estimate (run H: 18 pins over the slew limit at SS, worst 38% over).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R

@@ -318,3 +318,143 @@ proc speed_late_leaves {leaves target limit} {
   }
   return $kept
 }
+
+# SINK MOVES
+proc buffers_to_port {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+# A port register on an ungated leaf that stays more than limit ps from the target after the leaf
+# adjustment moves its clock pin to the ungated leaf within radius um whose arrival is nearest the
+# target, and back if the measured arrival does not come nearer. A gated leaf never takes a register
+# from an ungated one. Returns the moves kept.
+proc move_port_sinks {clock ports_in ports_out limit radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [port_leaves $clock $ports_in $ports_out] leaves target
+
+  # ungated leaves: buffers that drive register clock pins, with only buffers between them and the port
+  set leaf_places {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[dict exists $leaf_places [$leaf getName]] || ![buffers_to_port $leaf]} continue
+    dict set leaf_places [$leaf getName] [list $leaf {*}[$leaf getLocation]]
+  }
+
+  set kept 0
+  dict for {leaf leaf_pins} $leaves {
+    if {![dict exists $leaf_places $leaf]} continue
+    foreach pin $leaf_pins {
+      set offset [expr {[clock_arrival $pin slow] - $target}]
+      if {abs($offset) <= $limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      set old_net [$iterm getNet]
+      set wire_delay [expr {[clock_arrival $pin slow] - [clock_arrival [get_pins $leaf/Y] slow]}]
+      set best ""
+      dict for {name place} $leaf_places {
+        lassign $place other other_x other_y
+        if {$name eq $leaf || abs($other_x - $x) + abs($other_y - $y) > $radius * $dbu} continue
+        set predicted [expr {[clock_arrival [get_pins $name/Y] slow] + $wire_delay - $target}]
+        if {$best eq "" || abs($predicted) < [lindex $best 0]} {
+          set best [list [expr {abs($predicted)}] $other]
+        }
+      }
+      if {$best eq "" || [lindex $best 0] >= abs($offset) - 5} continue
+      set new_net [[[lindex $best 1] findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $new_net
+      estimate_parasitics -placement
+      set after [expr {[clock_arrival $pin slow] - $target}]
+      if {abs($after) < abs($offset)} {
+        puts [format "PORT CLOCKS %s from %s to %s: %+.1f ps, was %+.1f ps" [get_full_name $pin] $leaf \
+          [[lindex $best 1] getName] $after $offset]
+        incr kept
+      } else {
+        $iterm disconnect
+        $iterm connect $old_net
+        estimate_parasitics -placement
+      }
+    }
+  }
+  puts "PORT CLOCKS $kept port registers moved to another leaf"
+  return $kept
+}
+
+# HOLD BUFFERS BY CLASS
+# New cells named hold* that timing repair added since the names in before, by the path they sit on:
+# macro inputs, port inputs, scan (a flop's output to a scan input) or functional.
+proc report_hold_buffers {before} {
+  set block [ord::get_db_block]
+  set old {}
+  foreach name $before {
+    dict set old $name 1
+  }
+  set counts [dict create macro 0 port 0 scan 0 functional 0]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old $name] || ![string match hold* $name]} continue
+    set source [[$inst findITerm A] getNet]
+    for {set step 0} {$step < 100 && ![llength [$source getBTerms]]} {incr step} {
+      set driver [$source getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set sinks {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    for {set step 0} {$step < 100 && [llength $nets]} {incr step} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match hold* [[$iterm getInst] getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set class functional
+    if {[llength [lsearch -all -inline [lmap iterm $sinks {[[$iterm getInst] getMaster] getType}] BLOCK]]} {
+      set class macro
+    } elseif {[llength [$source getBTerms]]} {
+      set class port
+    } elseif {[llength [lsearch -all -inline [lmap iterm $sinks {[$iterm getMTerm] getName}] SI]]} {
+      set class scan
+    }
+    dict incr counts $class
+  }
+  puts "HOLD BUFFERS [tcl::mathop::+ {*}[dict values $counts]]: [join [lmap {class count} $counts {list $class $count}] {, }]"
+  return $counts
+}
+
+# The spread of the port registers' clock arrivals around the mean of all registers, at SS.
+proc report_port_offsets {clock ports_in ports_out} {
+  set pins [concat [port_register_pins $ports_in in] [port_register_pins $ports_out out]]
+  set target [mean_register_arrival $clock slow]
+  set offsets [lmap pin $pins {expr {[clock_arrival $pin slow] - $target}}]
+  set worst [lindex [lsort -real -decreasing [lmap offset $offsets {expr {abs($offset)}}]] 0]
+  set index [lsearch -exact [lmap offset $offsets {expr {abs($offset)}}] $worst]
+  puts [format "PORT CLOCKS %s: %d port registers from %+.1f to %+.1f ps of the mean at SS, worst %s" $clock \
+    [llength $pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [get_full_name [lindex $pins $index]]]
+}

@@ -145,106 +145,6 @@ dict for {pair macros} $::pair_macros {
   dict set ::pair_launchers $pair $launchers
 }
 
-# ungated tree nets with their drivers and their pins' places
-set tree_nets {}
-foreach root [lsort -unique [lmap entry $::macro_clock_nets {lindex $entry 2}]] {
-  set nets [list [get_nets $root]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set places {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || $cell eq "NULL" || [get_full_name $cell] in $::macro_clock_buffers} continue
-      lappend places [[sta::sta_to_db_inst $cell] getLocation]
-      if {[get_property $pin direction] ne "input" || ![get_property $cell is_buffer]} continue
-      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      if {$output ne "" && $output ne "NULL"} {
-        lappend nets $output
-      }
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver ne ""} {
-      lappend tree_nets [list [get_full_name $net] $driver $places]
-    }
-  }
-}
-
-# TAPS
-# The tap buffer stands at the tap net's pin nearest to the pair, so that the tree net gets almost no
-# extra wire. The delay from the tap is estimated at 25 ps and 0.3 ps/um of wire to the pair, and each
-# measurement corrects the estimate for its pair.
-set middle [lindex $buffer_masters [expr {[llength $buffer_masters] / 2}]]
-set pair_settings {}
-dict for {pair tap_buffer} $::pair_taps {
-  lassign [dict get $pair_places $pair] x y
-  set launch [launch_arrival $pair]
-  set candidates {}
-  foreach tree_net $tree_nets {
-    lassign $tree_net name driver places
-    set nearest ""
-    foreach place $places {
-      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance {*}$place]
-      }
-    }
-    lassign $nearest distance tap_x tap_y
-    if {$distance > 150} continue
-    lappend candidates [list [expr {$launch - [clock_arrival $driver fast] - 25 - 0.3 * $distance}] \
-      [list $name $tap_x $tap_y $middle $middle]]
-  }
-  set correction 0.0
-  set kept ""
-  for {set try 0} {$try < 6 && [llength $candidates]} {incr try} {
-    set ranked [lsort -real -index 0 [lmap candidate $candidates {
-      list [expr {abs([lindex $candidate 0] + $correction - $target)}] {*}$candidate}]]
-    lassign [lindex $ranked 0] miss estimate setting
-    set candidates [lsearch -all -inline -not -exact -index {1 0} $candidates [lindex $setting 0]]
-    set offset [try_tap $pair $setting]
-    set correction [expr {$offset - $estimate}]
-    if {$kept eq "" || abs($offset - $target) < [lindex $kept 0]} {
-      set kept [list [expr {abs($offset - $target)}] $setting]
-    }
-    if {[in_window $offset]} break
-  }
-  dict set pair_settings $pair [lindex $kept 1]
-  try_tap $pair [lindex $kept 1]
-}
-
-# BUFFER SIZES
-# A pair still outside the window tries every size of its macro buffers, then of its tap buffer, and
-# keeps the best. Larger buffers are faster but load the tap more, so the step is not monotonic. The
-# taps load the tree that the other pairs hang on, so the sizing runs in passes.
-for {set pass 0} {$pass < 3} {incr pass} {
-  set missed 0
-  dict for {pair setting} $pair_settings {
-    set offset [pair_offset $pair]
-    if {[in_window $offset]} continue
-    set kept [list [expr {abs($offset - $target)}] $setting]
-    foreach field {4 3} {
-      foreach master $buffer_masters {
-        set trial [lreplace [lindex $kept 1] $field $field $master]
-        if {$trial eq [lindex $kept 1]} continue
-        set offset [try_tap $pair $trial]
-        if {abs($offset - $target) < [lindex $kept 0]} {
-          set kept [list [expr {abs($offset - $target)}] $trial]
-        }
-        if {[in_window $offset]} break
-      }
-      if {[in_window $offset]} break
-    }
-    set setting [lindex $kept 1]
-    set offset [try_tap $pair $setting]
-    if {![in_window $offset]} {
-      incr missed
-    }
-    dict set pair_settings $pair $setting
-  }
-  puts "MACRO CLOCKS pass $pass: $missed pairs outside the window"
-  if {$missed == 0} break
-}
-
 proc report_macro_offsets {} {
   dict for {pair macros} $::pair_macros {
     foreach macro $macros {
@@ -258,13 +158,130 @@ proc report_macro_offsets {} {
     }
   }
 }
-# The macro taps load the tree, so the port registers' leaves are set against the mean after them.
-adjust_port_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}
-report_macro_offsets
+
+# MACRO TAPS AND PORT LEAVES
+# The taps load the tree, so the port registers' leaves are set against the mean after them. The core
+# chains' end flops count as port registers too. A register still more than 20 ps out then moves to a
+# ungated leaf within 40 um: sign-off's extraction put run H's port registers 5 to 8 ps later than this
+# estimate. The leaf moves shift the macros' launching registers in turn (run I: the context pairs went
+# from the window to 64 to 70 ps at the fast corner), so the taps are chosen a second time, and the port
+# registers that this moves are moved again.
+set port_inputs {hdr_valid hdr_data[*] rep_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+set port_outputs {hdr_ready rep_valid rep_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+foreach round {1 2} {
+  # ungated tree nets with their drivers and their pins' places
+  set tree_nets {}
+  foreach root [lsort -unique [lmap entry $::macro_clock_nets {lindex $entry 2}]] {
+    set nets [list [get_nets $root]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set places {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || $cell eq "NULL" || [get_full_name $cell] in $::macro_clock_buffers} continue
+        lappend places [[sta::sta_to_db_inst $cell] getLocation]
+        if {[get_property $pin direction] ne "input" || ![get_property $cell is_buffer]} continue
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$output ne "" && $output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver ne ""} {
+        lappend tree_nets [list [get_full_name $net] $driver $places]
+      }
+    }
+  }
+
+  # TAPS
+  # The tap buffer stands at the tap net's pin nearest to the pair, so that the tree net gets almost no
+  # extra wire. The delay from the tap is estimated at 25 ps and 0.3 ps/um of wire to the pair, and each
+  # measurement corrects the estimate for its pair.
+  set middle [lindex $buffer_masters [expr {[llength $buffer_masters] / 2}]]
+  set pair_settings {}
+  dict for {pair tap_buffer} $::pair_taps {
+    lassign [dict get $pair_places $pair] x y
+    set launch [launch_arrival $pair]
+    set candidates {}
+    foreach tree_net $tree_nets {
+      lassign $tree_net name driver places
+      set nearest ""
+      foreach place $places {
+        set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance {*}$place]
+        }
+      }
+      lassign $nearest distance tap_x tap_y
+      if {$distance > 150} continue
+      lappend candidates [list [expr {$launch - [clock_arrival $driver fast] - 25 - 0.3 * $distance}] \
+        [list $name $tap_x $tap_y $middle $middle]]
+    }
+    set correction 0.0
+    set kept ""
+    for {set try 0} {$try < 6 && [llength $candidates]} {incr try} {
+      set ranked [lsort -real -index 0 [lmap candidate $candidates {
+        list [expr {abs([lindex $candidate 0] + $correction - $target)}] {*}$candidate}]]
+      lassign [lindex $ranked 0] miss estimate setting
+      set candidates [lsearch -all -inline -not -exact -index {1 0} $candidates [lindex $setting 0]]
+      set offset [try_tap $pair $setting]
+      set correction [expr {$offset - $estimate}]
+      if {$kept eq "" || abs($offset - $target) < [lindex $kept 0]} {
+        set kept [list [expr {abs($offset - $target)}] $setting]
+      }
+      if {[in_window $offset]} break
+    }
+    dict set pair_settings $pair [lindex $kept 1]
+    try_tap $pair [lindex $kept 1]
+  }
+
+  # BUFFER SIZES
+  # A pair still outside the window tries every size of its macro buffers, then of its tap buffer, and
+  # keeps the best. Larger buffers are faster but load the tap more, so the step is not monotonic. The
+  # taps load the tree that the other pairs hang on, so the sizing runs in passes.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set missed 0
+    dict for {pair setting} $pair_settings {
+      set offset [pair_offset $pair]
+      if {[in_window $offset]} continue
+      set kept [list [expr {abs($offset - $target)}] $setting]
+      foreach field {4 3} {
+        foreach master $buffer_masters {
+          set trial [lreplace [lindex $kept 1] $field $field $master]
+          if {$trial eq [lindex $kept 1]} continue
+          set offset [try_tap $pair $trial]
+          if {abs($offset - $target) < [lindex $kept 0]} {
+            set kept [list [expr {abs($offset - $target)}] $trial]
+          }
+          if {[in_window $offset]} break
+        }
+        if {[in_window $offset]} break
+      }
+      set setting [lindex $kept 1]
+      set offset [try_tap $pair $setting]
+      if {![in_window $offset]} {
+        incr missed
+      }
+      dict set pair_settings $pair $setting
+    }
+    puts "MACRO CLOCKS pass $pass: $missed pairs outside the window"
+    if {$missed == 0} break
+  }
+
+  if {$round == 1} {
+    adjust_port_leaves clk $port_inputs $port_outputs
+  }
+  move_port_sinks clk $port_inputs $port_outputs 20 40
+  report_macro_offsets
+}
 
 # TIMING REPAIR
+set before_repair [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing_helper
+report_hold_buffers $before_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_macro_offsets
+report_port_offsets clk $port_inputs $port_outputs

@@ -70,8 +70,6 @@ foreach inst [$block getInsts] {
 
 # CHAIN ORDER
 # Core flops are cut into seven slices of equal count from west to east, management flops form chain 7.
-# Each chain runs up and down columns 5 um wide, from the column farthest from its scan ports to the
-# nearest, and ends going north, so neighbouring flops follow each other and the last one is near its port.
 set dbu [$block getDbUnitsPerMicron]
 set core_flops {}
 set mgmt_flops {}
@@ -95,30 +93,132 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend groups $mgmt_flops
 
+# CHAIN ENDS
+# A chain's first and last flops are port registers, and the slices lie up to 200 um from the scan ports
+# in the middle third, where the clock comes up to 50 ps after the mean (run H: hold and port skew misses
+# at scan_in[3] and scan_in[4]). Each chain therefore starts and ends at the ungated flop nearest its
+# port, whose leaf the tree stage sets to the mean arrival. The rest of its slice runs out and back.
+proc is_ungated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[$source findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
+proc port_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc nearest_flop {candidates place taken} {
+  lassign $place port_x port_y
+  set best ""
+  foreach entry $candidates {
+    lassign $entry inst x y
+    if {[dict exists $taken [$inst getName]]} continue
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set ends {}
+set taken {}
+foreach chain {0 1 2 3 4 5 6 7} {
+  set pool [expr {$chain == 7 ? $mgmt_flops : $core_flops}]
+  set candidates [lsearch -all -inline -not -exact -index 0 [lmap entry $pool {
+    expr {[is_ungated [lindex $entry 0]] ? $entry : [list skip]}}] skip]
+  if {[llength $candidates] == 0} {
+    utl::error FLW 911 "Chain $chain has no ungated flop to start or end on."
+  }
+  set first [nearest_flop $candidates [port_place "scan_in\[$chain\]"] $taken]
+  dict set taken [$first getName] 1
+  set finals [lmap entry $candidates {
+    expr {[is_first_stage [lindex $entry 0] $domains] ? [list skip] : $entry}}]
+  set last [nearest_flop [lsearch -all -inline -not -exact -index 0 $finals skip] [port_place "scan_out\[$chain\]"] $taken]
+  dict set taken [$last getName] 1
+  dict set ends $chain [list $first $last]
+  puts [format "SCAN chain %d ends: %s at (%.1f, %.1f) um, %s at (%.1f, %.1f) um" $chain \
+    [$first getName] {*}[lmap value [$first getLocation] {expr {double($value) / $dbu}}] \
+    [$last getName] {*}[lmap value [$last getLocation] {expr {double($value) / $dbu}}]]
+}
+
+# Between its ends, a chain runs up and down columns 5 um wide: out from the column nearest its ports on
+# every other column, and back on the rest, so that neighbouring flops follow each other. The flops of one
+# clock gate go as one unit, at their centre, so that a shift passes from gate to gate only once each:
+# stitched flop by flop, the clock skew between gated branches cost 2,185 hold buffers at the tree stage
+# of run H, most of them on scan inputs.
+proc column_order {entries column pin_x} {
+  set members {}
+  foreach entry $entries {
+    lassign $entry item x y
+    dict lappend members [expr {$x / $column}] [list $item $y]
+  }
+  set columns [lsort -integer [dict keys $members]]
+  if {abs([lindex $columns end] * $column - $pin_x) < abs([lindex $columns 0] * $column - $pin_x)} {
+    set columns [lreverse $columns]
+  }
+  set out {}
+  set back {}
+  foreach {outward inward} $columns {
+    lappend out $outward
+    if {$inward ne ""} {
+      set back [linsert $back 0 $inward]
+    }
+  }
+  set order {}
+  set position 0
+  foreach index [concat $out $back] {
+    set direction [expr {$position % 2 ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -integer $direction -index 1 [dict get $members $index]] {
+      lappend order [lindex $entry 0]
+    }
+    incr position
+  }
+  return $order
+}
+
 set column [expr {5 * $dbu}]
 set chains {}
 foreach group $groups chain {0 1 2 3 4 5 6 7} {
-  set pin_x [[[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox] xCenter]
-  set members {}
+  lassign [dict get $ends $chain] first last
+  set pin_x [lindex [port_place "scan_out\[$chain\]"] 0]
+  set units {}
+  set gated {}
   foreach entry $group {
     lassign $entry inst x y
-    dict lappend members [expr {$x / $column}] [list $inst $y]
-  }
-  set order [lsort -integer -decreasing -index 0 [lmap index [dict keys $members] \
-    {list [expr {abs($index * $column + $column / 2 - $pin_x)}] $index}]]
-  set flops {}
-  set remaining [llength $order]
-  foreach pair $order {
-    incr remaining -1
-    set direction [expr {$remaining % 2 ? "-decreasing" : "-increasing"}]
-    foreach entry [lsort -integer $direction -index 1 [dict get $members [lindex $pair 1]]] {
-      lappend flops [lindex $entry 0]
+    if {[dict exists $taken [$inst getName]]} continue
+    if {[is_ungated $inst]} {
+      lappend units [list [list $entry] $x $y]
+    } else {
+      dict lappend gated [[[$inst findITerm CLK] getNet] getName] $entry
     }
   }
-  while {[llength $flops] > 1 && [is_first_stage [lindex $flops end] $domains]} {
-    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  dict for {clock_net entries} $gated {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    lappend units [list $entries $x $y]
   }
+  set flops [list $first]
+  foreach entries [column_order $units $column $pin_x] {
+    foreach inst [column_order $entries $column $pin_x] {
+      lappend flops $inst
+    }
+  }
+  lappend flops $last
   lappend chains $flops
+  puts "SCAN chain $chain: [llength $units] units, [dict size $gated] of them clock gates"
 }
 
 # STITCHING
