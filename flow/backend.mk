@@ -73,10 +73,12 @@ $(BACKEND_RESULTS)/6_final.odb:
 
 # SIGN-OFF
 # The command first, then the project's own checks on the same final database. Both always run; the
-# target fails if either does.
+# target fails if either does. The run records its figures in runs/signoff.csv, against which later runs
+# are held.
+SIGNOFF_FLAGS ?= --record
 signoff: | $(BACKEND_RESULTS)/6_final.odb
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/mvpn_disp || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mvpn_disp || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

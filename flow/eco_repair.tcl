@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# A run script gets no dont-use list from the flow: without it, the first repair took HB1xp67.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
 # From flow/eco_extract.tcl: extracting here would drop the router's patches from the kept wires.
@@ -38,7 +40,9 @@ global_route -start_incremental
 # legalization and routing below take them in. A leaf still late is reported.
 set ::port_clock_estimate 0
 source flow/cts_ports.tcl
-lassign [port_leaves clk {hdr_valid hdr_data[*] rep_ready} {hdr_ready rep_valid rep_data[*]}] port_leaf_pins port_target
+set port_inputs {hdr_valid hdr_data[*] rep_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+set port_outputs {hdr_ready rep_valid rep_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+lassign [port_leaves clk $port_inputs $port_outputs] port_leaf_pins port_target
 set port_delays [delay_early_leaves $port_leaf_pins $port_target 20 4 eco_port_clock_delay]
 set port_swaps [speed_late_leaves $port_leaf_pins $port_target 20]
 puts "ECO PORT CLOCKS $port_swaps larger buffers kept on late leaves"
@@ -98,7 +102,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell is routed again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -110,47 +114,51 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
 
 # ROUTING AND FILL
-# Only the changed nets are routed again, among the kept wires. The first try of this stage failed here
-# (run F: 273,411 violations by 30% of the first iteration, then a crash) because it had extracted the
-# database in this session, which drops the patches of every kept wire. Routing everything again from
-# the guides in a session of its own worked (run H, 0 router violations) but took about 35 minutes.
-# A pin that the router finds without an access point stops it (DRT-1231, on run H's third try: the SE
-# pin of a counter snapshot flop, on a net that the repair had not touched). That net loses its wires
-# too, and the route runs again, at most five times.
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
+# With nothing changed, the routed wires stay as they are. Otherwise every signal wire is destroyed and
+# detailed routing starts again from the guides, which the incremental global route has brought up to
+# date. Routing only the changed nets among the kept wires stopped three times on DRT-1231, on the SE pin
+# of a counter snapshot flop whose net the repair had not touched (run H). The session's pin access found
+# an access point for every pin, the same one for that pin as the first route. The router raises the
+# error for a worker that takes in a pin because a kept wire of its net touches the pin, and finds none
+# of the pin's access points inside its box. A route from the guides takes in pins by their access points
+# only. Destroying one stopped net's wires let the router go on, and stays as a guard.
+if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  # The error carries only its id; the pin is named in the stage's log, which the flow writes as it runs.
-  set log_text ""
-  catch {
-    set log_file [open $::env(LOG_DIR)/5_4_eco.log]
-    set log_text [read $log_file]
-    close $log_file
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    # The error carries only its id; the pin is named in the stage's log, which the flow writes as it runs.
+    set log_text ""
+    catch {
+      set log_file [open $::env(LOG_DIR)/5_4_eco.log]
+      set log_text [read $log_file]
+      close $log_file
+    }
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
+    if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
+      error $message
+    }
+    set pin_name [lindex $found end]
+    # (the log gives the database's own name, brackets escaped as findInst wants them)
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "ECO DRT-1231 on $pin_name: net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
-  if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
-    error $message
-  }
-  set pin_name [lindex $found end]
-  # (the log gives the database's own name, brackets escaped as findInst wants them)
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "ECO DRT-1231 on $pin_name: net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+} else {
+  puts "ECO nothing changed, routing kept"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
