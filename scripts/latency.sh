@@ -53,8 +53,25 @@ first=$(sed -n 's/^FIGURE first_request_cycles \([0-9]*\)$/\1/p' "$work/run.log"
 gap=$(sed -n 's/^FIGURE node_gap_cycles \([0-9]*\)$/\1/p' "$work/run.log")
 [ -n "$first" ] || result FAIL "no first_request_cycles figure, see $work/run.log"
 [ -n "$gap" ] || result FAIL "no node_gap_cycles figure, see $work/run.log"
+declare -A figures
+for name in first_request_min_cycles first_request_mean_cycles node_gap_bank0_cycles node_gap_bank1_cycles \
+  node_gap_bank2_cycles node_gap_bank3_cycles first_request_row_writes_cycles node_gap_row_writes_cycles \
+  first_request_ready_low_cycles node_gap_ready_low_cycles; do
+  figures[$name]=$(sed -n "s/^FIGURE $name \([0-9][0-9.]*\)$/\1/p" "$work/run.log")
+  [ -n "${figures[$name]}" ] || result FAIL "no $name figure, see $work/run.log"
+done
 last=$(grep -v -e '^- ' -e '^\$finish' "$work/run.log" | tail -n1)
 [ "$last" = "BENCH PASS" ] || result FAIL "last line is not BENCH PASS (exit $status), see $work/run.log"
+
+# FIGURES WITHOUT LIMITS
+echo "latency: first request ${figures[first_request_min_cycles]} to $first cycles," \
+  "mean ${figures[first_request_mean_cycles]}"
+echo "latency: node gap by OIF bank ${figures[node_gap_bank0_cycles]} ${figures[node_gap_bank1_cycles]}" \
+  "${figures[node_gap_bank2_cycles]} ${figures[node_gap_bank3_cycles]} cycles"
+echo "latency: with OIF row writes, first request ${figures[first_request_row_writes_cycles]} cycles," \
+  "node gap ${figures[node_gap_row_writes_cycles]} cycles"
+echo "latency: with rep_ready low at random, first request ${figures[first_request_ready_low_cycles]} cycles," \
+  "node gap ${figures[node_gap_ready_low_cycles]} cycles"
 
 figure="first request $first cycles (at most $first_limit), node gap $gap cycles (at most $gap_limit)"
 [ "$first" -le $first_limit ] && [ "$gap" -le $gap_limit ] || result FAIL "$figure"

@@ -195,6 +195,7 @@ module mvpn_disp_tb;
   longint            instance_last [MAX_INSTANCES];
   int                instance_seen [MAX_INSTANCES];
   bit                instance_alive [MAX_INSTANCES];
+  int                instance_first_latency [MAX_INSTANCES];   // -1 until the first request
   int                handle_owner [int];
   int                unstarted_floor = 0;
   int                epoch_first = 0;
@@ -202,6 +203,9 @@ module mvpn_disp_tb;
 
   longint            transfer_cycle [MAX_TRANSFERS];
   int                transfer_instance [MAX_TRANSFERS];
+  logic [127:0]      transfer_request [MAX_TRANSFERS];
+  int                transfer_gap [MAX_TRANSFERS];             // 0 for a first request
+  bit                transfer_ready [MAX_TRANSFERS];           // rep_ready high since the node before
   int                transfer_count = 0;
 
   bit                check_first_latency = 1'b0;
@@ -246,6 +250,7 @@ module mvpn_disp_tb;
     instance_last[number] = core_cycle;
     instance_seen[number] = 0;
     instance_alive[number] = 1'b1;
+    instance_first_latency[number] = -1;
     handle_owner[int'(handle)] = number;
     instance_count = number + 1;
   endfunction
@@ -311,15 +316,18 @@ module mvpn_disp_tb;
         end
       if (number + 1 > unstarted_floor) unstarted_floor = number + 1;
       latency = int'(core_cycle - instance_accept[number]);
+      instance_first_latency[number] = latency;
       if (latency > max_first_latency) max_first_latency = latency;
       if (check_first_latency && latency > FIRST_REQUEST_LIMIT)
         fail($sformatf("first request of header %0d took %0d cycles", header, latency));
-    end else if (last_ready_low < instance_last[number]) begin
+    end else begin
       gap = int'(core_cycle - instance_last[number]);
-      if (gap > max_node_gap) max_node_gap = gap;
-      if (gap > NODE_GAP_LIMIT)
-        fail($sformatf("gap of %0d cycles before request %0d of header %0d with rep_ready high",
-                       gap, node, header));
+      if (last_ready_low < instance_last[number]) begin
+        if (gap > max_node_gap) max_node_gap = gap;
+        if (gap > NODE_GAP_LIMIT)
+          fail($sformatf("gap of %0d cycles before request %0d of header %0d with rep_ready high",
+                         gap, node, header));
+      end
     end
 
     instance_seen[number] = node + 1;
@@ -327,6 +335,9 @@ module mvpn_disp_tb;
     if (transfer_count < MAX_TRANSFERS) begin
       transfer_cycle[transfer_count] = core_cycle;
       transfer_instance[transfer_count] = number;
+      transfer_request[transfer_count] = request;
+      transfer_gap[transfer_count] = node == 0 ? 0 : gap;
+      transfer_ready[transfer_count] = node > 0 && last_ready_low < instance_last[number];
     end
     transfer_count++;
   endfunction
@@ -979,17 +990,98 @@ module mvpn_disp_tb;
     end
   endfunction
 
+  // LATENCY FIGURES
+  // The loaded list nodes, to tell which OIF bank sent a request.
+  int           list_count = 0;
+  logic [9:0]   list_address [1024];
+  logic [90:0]  list_node [1024];
+  int           list_entry [1024];          // number in the rows region
+
+  task automatic index_list_rows();
+    logic [141:0] row;
+    list_count = 0;
+    for (int number = 0; number < region_count[ROWS] && list_count < 1024; number++) begin
+      row = row_entry(ROWS, number);
+      if (row[141:140] == 2'd2 && row[138:136] < 3'd4) begin
+        list_address[list_count] = {row[137:136], row[135:128]};
+        list_node[list_count] = row[90:0];
+        list_entry[list_count] = number;
+        list_count++;
+      end
+    end
+  endtask
+
+  function automatic int request_bank(input logic [127:0] request);
+    int bank;
+    bank = -1;
+    for (int number = 0; number < list_count; number++)
+      if (list_node[number] == {~request[127], request[125:36]}) begin
+        if (bank >= 0 && bank != int'(list_address[number][9:8])) return -1;
+        bank = int'(list_address[number][9:8]);
+      end
+    return bank;
+  endfunction
+
+  int first_count;
+  int first_min;
+  int first_max;
+  real first_mean;
+  int gap_max;                              // rep_ready high since the node before
+  int gap_any_max;
+  int gap_bank_max [4];                     // -1 for a bank that sent no further node
+
+  // Figures of the headers accepted from first on, whose requests are the transfers from base on.
+  function automatic void latency_figures(input int first, input int base, input bit by_bank);
+    int bank;
+    int latency;
+    longint total;
+    first_count = 0;
+    first_min = 0;
+    first_max = 0;
+    total = 0;
+    for (int number = first; number < instance_count; number++) begin
+      latency = instance_first_latency[number];
+      if (latency < 0) continue;
+      if (first_count == 0 || latency < first_min) first_min = latency;
+      if (latency > first_max) first_max = latency;
+      total += latency;
+      first_count++;
+    end
+    if (first_count == 0) fail("no first request to measure");
+    first_mean = real'(total) / real'(first_count > 0 ? first_count : 1);
+
+    gap_max = 0;
+    gap_any_max = 0;
+    for (int number = 0; number < 4; number++) gap_bank_max[number] = -1;
+    if (transfer_count > MAX_TRANSFERS) fail("too many requests for the latency figures");
+    for (int transfer = base; transfer < transfer_count && transfer < MAX_TRANSFERS; transfer++) begin
+      if (transfer_gap[transfer] == 0) continue;
+      if (transfer_gap[transfer] > gap_any_max) gap_any_max = transfer_gap[transfer];
+      if (!transfer_ready[transfer]) continue;
+      if (transfer_gap[transfer] > gap_max) gap_max = transfer_gap[transfer];
+      if (!by_bank) continue;
+      bank = request_bank(transfer_request[transfer]);
+      if (bank < 0) fail($sformatf("request %h is no single loaded list node", transfer_request[transfer]));
+      else if (transfer_gap[transfer] > gap_bank_max[bank]) gap_bank_max[bank] = transfer_gap[transfer];
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     int count;
     int first;
+    int base;
+    int writes;
+    int rewrite [4];
     real interval;
     count = param(0);
     load_rows();
+    index_list_rows();
     ready_mode = READY_HIGH;
     check_first_latency = 1'b1;
     accept_states = state_bit(0);
     first = instance_count;
+    base = transfer_count;
     send_range(0, count);
     wait_sent(count * 8);
     wait_quiet(2000);
@@ -999,6 +1091,60 @@ module mvpn_disp_tb;
     $display("FIGURE header_interval_cycles %0.3f", interval);
     $display("FIGURE first_request_cycles %0d", max_first_latency);
     $display("FIGURE node_gap_cycles %0d", max_node_gap);
+
+    // spread of the contention-free latencies
+    latency_figures(first, base, 1'b1);
+    if (first_max != max_first_latency || gap_max != max_node_gap)
+      fail("latency figures disagree with the checks");
+    $display("first requests of %0d headers: %0d to %0d cycles", first_count, first_min, first_max);
+    $display("FIGURE first_request_min_cycles %0d", first_min);
+    $display("FIGURE first_request_mean_cycles %0.3f", first_mean);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (gap_bank_max[bank] < 0) fail($sformatf("no further list node read from OIF bank %0d", bank));
+      $display("FIGURE node_gap_bank%0d_cycles %0d", bank, gap_bank_max[bank]);
+    end
+
+    // OIF row writes in the stream's slots
+    // Each write puts back the row that is loaded, one bank after another, so the table never
+    // changes and every outcome stays as it was.
+    for (int bank = 0; bank < 4; bank++) rewrite[bank] = -1;
+    for (int number = 0; number < list_count; number++)
+      if (rewrite[list_address[number][9:8]] < 0) rewrite[list_address[number][9:8]] = list_entry[number];
+    for (int bank = 0; bank < 4; bank++)
+      if (rewrite[bank] < 0) fail($sformatf("no list node loaded in OIF bank %0d", bank));
+    check_first_latency = 1'b0;
+    first = instance_count;
+    base = transfer_count;
+    send_range(0, count);
+    writes = 0;
+    while (!failed && send_queue.size() > 16) begin
+      load_row(row_entry(ROWS, rewrite[writes % 4]));
+      writes++;
+    end
+    wait_sent(count * 8);
+    wait_quiet(2000);
+    latency_figures(first, base, 1'b0);
+    $display("OIF row writes in the stream: %0d, first requests of %0d headers: %0d to %0d cycles", writes,
+             first_count, first_min, first_max);
+    if (writes < 4) fail($sformatf("only %0d OIF row writes landed in the stream", writes));
+    $display("FIGURE first_request_row_writes_cycles %0d", first_max);
+    $display("FIGURE node_gap_row_writes_cycles %0d", gap_max);
+
+    // rep_ready low at random
+    first = instance_count;
+    base = transfer_count;
+    ready_percent = 70;
+    ready_mode = READY_RANDOM;
+    send_range(0, count);
+    wait_sent(count * 20);
+    ready_mode = READY_HIGH;
+    wait_quiet(2000);
+    latency_figures(first, base, 1'b0);
+    $display("rep_ready low at random: first requests of %0d headers %0d to %0d cycles, node gap up to %0d",
+             first_count, first_min, first_max, gap_any_max);
+    $display("FIGURE first_request_ready_low_cycles %0d", first_max);
+    $display("FIGURE node_gap_ready_low_cycles %0d", gap_any_max);
+    check_counters();
   endtask
 
   task automatic test_long_lists();
@@ -1007,6 +1153,7 @@ module mvpn_disp_tb;
     int probe;
     int writes;
     int base;
+    int first;
     int done;
     figure_count = param(0);
     stream_count = param(1);
@@ -1027,6 +1174,7 @@ module mvpn_disp_tb;
 
     // OIF row writes against a steady stream, until each rotation phase has been hit
     accept_states = ~64'd0;
+    first = instance_count;
     base = transfer_count;
     send_range(figure_count, stream_count);
     for (int cycle = 0; cycle < 4000 && transfer_count - base < 48; cycle++) @(negedge clk);
@@ -1048,6 +1196,8 @@ module mvpn_disp_tb;
     if (rotation_phases != 7) fail("OIF row writes did not hit every phase of the walk rotation");
     wait_sent(stream_count * 16);
     wait_quiet(2000);
+    latency_figures(first, base, 1'b0);
+    $display("FIGURE long_list_node_gap_row_writes_cycles %0d", gap_max);
 
     // the probe reads the row that the last write left
     accept_states = state_bit(done);
@@ -1430,6 +1580,7 @@ module mvpn_disp_tb;
     send_and_drain(param(1), param(2));
     check_counters();
     counter_reads_after_reset();
+    reads_after_release();
   endtask
 
   // Each counter holds its own value, so a read that returns the snapshot of the read before
@@ -1500,6 +1651,56 @@ module mvpn_disp_tb;
                        address[second], step, value, expected[second]));
       repeat (ACK_WATCH_CYCLES) @(posedge mgmt_clk);
     end
+  endtask
+
+  // A read presented in the first cycle after mgmt_rst_n rises waits out the reset tree and
+  // then takes its usual time, so the counter read must trail the local read by exactly the
+  // edges that it trails it by without a reset.
+  task automatic reads_after_release();
+    int address [2];
+    int usual [2];
+    int released [2];
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit acked;
+    address = '{STATUS, DROP_SG};
+    for (int kind = 0; kind < 2 && !failed; kind++) begin
+      wait_crossing_clear();
+      reg_read_word(address[kind], value);
+      usual[kind] = int'(ack_edges);
+      if (kind == 1) expected = value;
+    end
+    for (int kind = 0; kind < 2 && !failed; kind++) begin
+      wait_crossing_clear();
+      delay_clear_of_edges(0.3 * mgmt_period);
+      mgmt_reset_now();
+      reg_access(1'b0, address[kind], 0, value, acked);
+      if (!acked)
+        fail($sformatf("read of register 0x%03x just after mgmt_rst_n rose not acknowledged", address[kind]));
+      released[kind] = int'(ack_edges);
+      repeat (ACK_WATCH_CYCLES) @(posedge mgmt_clk);
+    end
+    $display("reads after mgmt_rst_n rises: local %0d edges, counter %0d (without a reset %0d and %0d)",
+             released[0], released[1], usual[0], usual[1]);
+    if (value != expected)
+      fail($sformatf("DROP_SG read just after mgmt_rst_n rose gave %0d, expected %0d", value, expected));
+    if (released[1] - released[0] != usual[1] - usual[0])
+      fail($sformatf("counter read after mgmt_rst_n rose trailed the local read by %0d edges, expected %0d",
+                     released[1] - released[0], usual[1] - usual[0]));
+  endtask
+
+  // A crossing takes a fixed number of edges only while no core edge falls in the same time
+  // step as a management edge, so wait until the next 40 management edges are clear of them.
+  task automatic wait_crossing_clear();
+    bit clear;
+    for (int tries = 0; tries < 2000; tries++) begin
+      @(posedge mgmt_clk);
+      clear = 1'b1;
+      for (int count = 0; count < 40; count++)
+        if (edge_distance($realtime + count * mgmt_period, clk_origin, clk_period) < 0.02) clear = 1'b0;
+      if (clear) return;
+    end
+    fail("no run of management edges clear of the core edges");
   endtask
 
   task automatic test_both_resets();
