@@ -22,6 +22,8 @@ bench:
 include flow/flow.mk
 -include flow/backend.mk
 include scripts/checks.mk
+include scripts/bench.mk
+include scripts/docs.mk
 
 # LANDING CHECKS
 check:

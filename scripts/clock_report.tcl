@@ -92,8 +92,17 @@ say [format "%-13s %-9s %9d %8.1f %8.1f %8.1f %8.1f" "macros" clk $count $low $m
 
 # Each macro should be clocked 40 to 50 ps ahead of the registers that launch its inputs, and never after them.
 say ""
-say [format "%-30s %8s %8s %8s %8s" "" "" launch offset offset]
-say [format "%-30s %8s %8s %8s %8s  %s" macro clock earliest earliest mean "earliest launching register"]
+# The worst setup and hold slack at the macro's inputs and on the paths from its outputs stand beside it.
+proc worst_slack {values} {
+  set numbers [lsearch -all -inline -not -regexp $values {[^-0-9.eE+]}]
+  if {[llength $numbers] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$numbers]
+}
+
+say [format "%-30s %8s %8s %8s %8s %8s %8s %8s %8s" "" "" launch offset offset setup hold setup hold]
+say [format "%-30s %8s %8s %8s %8s %8s %8s %8s %8s  %s" macro clock earliest earliest mean "in" "in" "out" "out" "earliest launching register"]
 set late {}
 foreach macro $macros {
   set name [get_full_name $macro]
@@ -111,7 +120,19 @@ foreach macro $macros {
     }
   }
   set offset [expr {$earliest - $clock}]
-  say [format "%-30s %8.1f %8.1f %8.1f %8.1f  %s" $name $clock $earliest $offset [expr {$mean - $clock}] $first]
+  set slacks {}
+  foreach delay {max min} {
+    lappend slacks [worst_slack [lmap pin $inputs {get_property $pin slack_$delay}]]
+  }
+  foreach delay {max min} {
+    lappend slacks [worst_slack [lmap path [find_timing_paths -from $macro -path_delay $delay -group_path_count 1] {
+      get_property $path slack}]]
+  }
+  if {[lsearch -exact $slacks ""] >= 0} {
+    result FAIL "no setup or hold slack at the inputs or outputs of $name"
+  }
+  say [format "%-30s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $name $clock $earliest $offset \
+    [expr {$mean - $clock}] {*}$slacks $first]
   if {$offset < 0} {
     lappend late [format "%s %.1f ps" $name [expr {-$offset}]]
   }
