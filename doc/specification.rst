@@ -176,6 +176,13 @@ for lists of n nodes and W walk contexts. The first term is the lookup slot, the
 
 Full rate for two-node lists needs W of at least 19 / 2, rounded up to 10, and 11 when both spare stations of the latency budget are spent (T(2) = 21). ``WALK_CONTEXTS`` was to be set within 11 to 24 to bring the placed count nearest the planned size. The plan's first estimate of that size was 50,000 placed cells. The first synthesis gave about 10,000 cells at 16 contexts and about 14,500 at 24, the largest accepted value, and each context adds only about 50 flops, so no accepted value comes near 50,000. The parameter is 24, and the design is neither padded nor cut. The planned size is corrected to about 23,000 placed cells, which is what 14,500 synthesized cells become after the scan swap, the clock trees and timing repair, and the size limit is 46,000 cells. Run H placed and routed 22,819 cells (whole sign-off run 2). The long-list rate is one node a cycle once three walks are active. Fill and drain are slower, so the long-list figure is measured over the steady part of a run.
 
+At ``WALK_CONTEXTS`` = 11, the bottom of the accepted range, ``make bench-contexts-11`` builds the bench with 11 contexts and runs the workload and long-list runs. The header interval stays at 2.000 cycles, the first request at 13 cycles, the node gap at 3 and the long-list rate at 1.000 cycle per node, so every figure above holds at 11 on the workload (test plan, *Walk contexts at 11*). The workload has no four-node lists, so the four-node row of the table is not measured.
+
+Measured latency
+^^^^^^^^^^^^^^^^
+
+Both fixed latencies are measured on the workload run of the bench, whose 480 headers run three times: without contention, with OIF row writes in the slots, and with ``rep_ready`` low at random (test plan, *Latency figures*). Without contention every one of the 451 forwarded headers gets its first request exactly 13 cycles after it is accepted (minimum, mean and maximum 13), and every further node follows 3 cycles after the one before, in each of the four OIF banks. An OIF row write moves neither figure in the workload, whose lists have one or two nodes, and delays the third and later nodes of a longer list to a gap of 4 cycles (``test=long_lists``). With ``rep_ready`` low at random the figures follow the ready pattern (38 and 16 cycles in this run), and no limit applies. The RTL and the routed netlist give the same figures (RTL: bench runs of the sign-off bench; netlist: ``make check-latency``).
+
 Row writes and the clear sweep
 ------------------------------
 
@@ -228,7 +235,7 @@ The outline is a 3.5:1 strip, long edges east-west. The egress buffer lies to th
 The plan's first outline assumed 8,000 um2 of standard cells. The first synthesis of the full design (``WALK_CONTEXTS`` = 24) gave 14,465 cells and 2,160 um2 of standard cells by cell outline, beside 19,663 um2 of macros (12 x 1,404.5 um2 for the 256x128 and 4 x 702.2 um2 for the 256x64). At the starting utilization of 52% that is a core of 42,016 um2, or 383.3 by 109.6 um at 3.5:1. The die adds a 2.16 um margin on every side (387.6 by 113.9 um). The outline script derives these figures from the synthesized netlist, and the outline is fixed at RTL freeze.
 
 RTL freeze
-~~~~~~~~~~
+^^^^^^^^^^
 
 The RTL is frozen at commit ``bd10803``. The first full pass called for two changes after the trial netlist, both in the port registers (the header register and the replication output word load through a select instead of a clock gate); nothing else changed. At the frozen RTL, synthesis gives 15,053 cells, 16 of them macros. The outline script reads 2,213.8 um2 of standard cells by cell outline (scan flops included) and 19,662.7 um2 of macros from the floorplan's netlist, and at 52% it gives:
 
