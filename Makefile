@@ -22,6 +22,7 @@ bench:
 include flow/flow.mk
 -include flow/backend.mk
 include scripts/checks.mk
+include scripts/view_check.mk
 include scripts/bench.mk
 include scripts/docs.mk
 

@@ -1,0 +1,210 @@
+View check: run H's hand-off views in a top
+============================================
+
+We placed the views of run H (``make views``) in a small top as the pipeline owner would, and timed the two links at SS and FF twice: once with the block's Liberty model of the corner, once flat with the block's final netlist and its SPEF of the corner. ``make view-check`` rebuilds the top from the views in ``$(VIEWS)`` in ``build/viewtop`` and compares every port of the two links. On run H's views it fails: 961 of 1,092 port checks differ by more than 5 ps. The causes lie in the model, not in the top, and are listed below with the runs that show them.
+
+The top
+-------
+
+``scripts/view_top/view_top.sv`` holds one register stage on each link around ``u_disp``. The layout (``scripts/view_top/layout.tcl``) is a plain OpenROAD script. The abstract is placed at x = 244.08 um, y = 2.16 um in a 918.0 x 127.44 um die, on a multiple of 2.16 um so that the block's M4 and M5 pins stay on the top's tracks and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Reach (um)
+     - Repeaters (BUFx4)
+   * - ``hdr_valid``, ``hdr_data[255:0]``
+     - DFFHQx4 west of the block, launching
+     - 152
+     - 3 a port
+   * - ``hdr_ready``
+     - DFFHQx4 west, capturing
+     - 236
+     - 5
+   * - ``rep_valid``, ``rep_data[127:0]``
+     - DFFHQx4 east, capturing
+     - 278
+     - 6 a port
+   * - ``rep_ready``
+     - DFFHQx4 east, launching
+     - 205
+     - 5
+
+Each register stands level with its pin. The last repeater sits 2 um from the block's pin, so the block sees the small load and the strong driver that its own constraints assume, and the others split the rest of the wire into segments of at most 50 um. The register port and scan are tied off: ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_en`` and ``scan_in`` are held low by 53 TIELO cells beside their pins, and ``reg_ack``, ``reg_rdata`` and ``scan_out`` are left open. ``rst_n``, ``mgmt_clk`` and ``mgmt_rst_n`` come from top ports without registers.
+
+The clock tree is built by hand. A root at the ``clk`` port above the block's pin feeds one branch to the pin and a trunk of BUFx12f along the north channel to each side, which ends at a column driver feeding a BUFx8 leaf for every 24 registers. In a first trial on a similar strip the stock tree builder hung its leaves on 250 um wires and delayed the block's branch by nine buffers instead of the registers'.
+
+The registers are clocked with the block's mean register, the reference pin of the hand-off constraints (``u_rpf_check.carry_valid[1]$_SDFF_PP0_/CLK``). In the block's own netlist at SS, with the 30 ps of clock slew that our tree delivers, its clock arrives 357.0 ps after the block's pin (late, with the 5% derate). Three delay buffers on the west trunk and five on the block's branch, timed on the global route, left the registers' mean 0.8 ps after the block's and the west side 9.1 ps after the east. In the flat view the header data registers' mean lies 5.3 ps after the reference register and the replication data registers' 3.8 ps before it.
+
+The top is routed globally only, and its SPEF comes from the global route. Detailed routing of the first trial took 13 minutes on three threads and ended with 13 violations. Both views read the same top SPEF, so the comparison does not depend on it. The top's constraints (``scripts/view_top/view_top.sdc``) repeat the block's clocks, uncertainty (27 ps setup, 8 ps hold) and derates (5% on cells and nets, 10% on the fakerams). Each exception carries its reason.
+
+Reaches
+-------
+
+The specification (Timing budgets) leaves 355 ps outside the west edge for the header link and 445 ps outside the east edge for the replication link. The flat view measures that time as the block's constraints count it: from the mean register's clock arrival to the first cell inside for an input, and from the last cell inside to the top's required time, referred to the same mean, for an output. At SS the register's clock to output is 124 ps, a segment of up to 50 um costs 72 to 80 ps with its BUFx4 and the port repeater 54 to 68 ps. An input carries the register's 124 ps on top of its wire, so it needs a shorter reach than an output with the same budget. We ran the top with every reach equal, then set each port class on its own:
+
+.. code-block:: text
+
+   reach (um)        hdr in     hdr_ready   rep out     rep_ready   (SS, flat, ps, worst port)
+   150               346        220         235         355
+   200               427        298         312         429
+   250               517        353         385         518
+   300               585        464         473         580
+   152/236/278/205   355        354         453         450
+
+In the final top ``hdr_valid`` takes 349.1 ps, the header data bits 325.1 to 355.0 ps, ``hdr_ready`` 354.0 ps, ``rep_valid`` 441.2 ps, the replication data bits 406.7 to 453.4 ps and ``rep_ready`` 450.2 ps. The spread within a bus comes from the leaves' skew and from rise against fall.
+
+Results
+-------
+
+Slack is in ps. The difference is flat minus model, so a negative one means that the model is optimistic. "diff" compares the worst ports of the two views, "largest" is the largest difference at any one port. The header link has 143 timed ports (``hdr_valid``, ``hdr_ready`` and the 141 header bits that the block reads). The other 115 bits have no path in either view.
+
+.. code-block:: text
+
+   corner link         check ports    model     flat    diff  largest
+   SS     header       setup   143     29.0      0.0   -29.0    -29.0
+   SS     header       hold    143    375.0    346.1   -28.8    -83.3
+   SS     replication  setup   130     13.9      7.7    -6.2     -7.7
+   SS     replication  hold    130    389.4    371.4   -18.0   -111.4
+   FF     header       setup   143    365.5    344.8   -20.8    -20.8
+   FF     header       hold    143    170.6    150.9   -19.7    -29.2
+   FF     replication  setup   130    410.7    404.2    -6.6     -6.6
+   FF     replication  hold    130    166.6    156.1   -10.5    -53.7
+   VIEW CHECK: FAIL 961 failures in 1092 port checks at a limit of 5 ps
+
+Every difference has the model optimistic. By port class at SS: header inputs -4.0 to -29.0 ps in setup and -28.8 to -39.6 in hold, ``hdr_ready`` setup -6.7 and hold -83.3, ``rep_data`` setup -5.3 to -7.7 and hold -14.4 to -19.1, ``rep_valid`` setup -6.2 and hold -111.4, ``rep_ready`` setup -5.4 and hold -44.4. At FF the differences are about half as large.
+
+The worst flat setup slack is ``hdr_valid``'s 0.0 ps at SS, with its outside path at 349.1 ps against the budget of 355.
+
+Causes
+------
+
+We split the differences with runs of our own. ``write_timing_model`` run in ``sta`` on the block's netlist, SPEF and hand-off SDC, one corner a session, gives SS and FF models whose every timing value equals the delivered ones, so the views flow was reproduced exactly and variants of it could be written. Then:
+
+- *No block derates.* In the flat view every cell and net inside ``u_disp`` gets a derate of 1.0, and in the model view the model instance does.
+- *Matched model.* A model written without any ``set_driving_cell`` and with the input slews that our top delivers, 29 ps on the clock ports and 20 ps on the data ports at SS (15 and 10 ps at FF).
+- *Both* of these.
+
+.. list-table:: Flat minus model at SS (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Delivered views
+     - No block derates
+     - Matched model
+     - Both
+   * - header inputs, setup
+     - -4.0 to -29.0
+     - +4.7 to +17.9
+     - -25.2 to -38.8
+     - -4.4 to -6.9
+   * - header inputs, hold
+     - -28.8 to -39.6
+     - -6.1 to -16.4
+     - -18.9 to -26.7
+     - +2.3 to +4.4
+   * - ``hdr_ready``, setup
+     - -6.7
+     - -6.7
+     - +4.2
+     - +3.7
+   * - ``rep_ready``, setup / hold
+     - -5.4 / -44.4
+     - +20.0 / -24.2
+     - -32.7 / -14.6
+     - -7.3 / +5.6
+   * - replication outputs, setup
+     - -5.3 to -7.7
+     - -5.4 to -7.7
+     - +3.2 to +5.6
+     - +2.6 to +5.0
+   * - ``rep_data``, hold
+     - -14.4 to -19.1
+     - -15.5 to -20.4
+     - -24.3 to -29.0
+     - -25.8 to -30.8
+   * - ``hdr_ready`` / ``rep_valid``, hold
+     - -83.3 / -111.4
+     - -88.0 / -117.0
+     - -93.2 / -121.3
+     - -98.4 / -127.3
+
+With both corrections every setup check and every input's hold lies within 7.3 ps at SS and 2.7 ps at FF. What remains at SS is of the size that the spread of our top's data slews (13 to 29 ps against the 20 ps of the matched model) explains. Neither correction touches the outputs' hold. Four causes account for the differences:
+
+1. **Clock-to-output arcs from the latest path only.** ``write_timing_model`` writes one arc for each output, from the latest arrival, and the top's hold check uses the same arc, derated early. The shortest path to ``rep_valid`` is the port's reset gate, which leaves the block about 97 ps sooner than the arc says:
+
+   .. code-block:: text
+
+      model view, SS, hold
+        3.0  200.7 ^ u_disp/clk (mvpn_disp)
+      584.4  785.1 ^ u_disp/rep_valid (mvpn_disp)
+      flat view, SS, hold
+       24.7  193.8 ^ clock_block/Y (BUFx12f_ASAP7_75t_R)
+       76.5  579.1 ^ u_disp/u_rep_port_rst.rst_n_out$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_R)
+       17.4  596.4 v u_disp/_23008_/Y (NOR2x1_ASAP7_75t_L)
+       49.7  684.4 v u_disp/output616/Y (BUFx2_ASAP7_75t_L)
+
+   ``hdr_ready`` is the same the other way round: its arc (630 ps at SS) comes from the reset gate, and its shortest path is the functional ``u_hdr_ingress.ready`` register. On ``rep_data``, whose every path runs through one register, the latest and earliest arrivals at the pin still differ by 14 to 19 ps at SS (26 to 31 ps once causes 2 to 4 are corrected), from rise against fall at the register and from the early and late slews along the block's clock path.
+2. **No derates in the setup and hold arcs.** ``write_timing_model`` sets the SDC's derating factors aside while it builds the arcs (OpenSTA's model writer swaps them out and back), so a setup or hold arc holds the nominal data and clock paths inside the block. The flat view derates both, 5% each way. Port by port, from the matched model to both, that costs the header inputs 20.5 to 34.0 ps of setup and 21.9 to 29.3 ps of hold at SS, and 12 to 23 ps at FF. The clock-to-output arcs are derated at the top like any cell, so the outputs' setup loses little.
+3. **Data ports' driving cell in the input arcs.** The hand-off SDC drops the driving cell on the clock ports only. The 313 on the other inputs (BUFx2, zero input slew) stay, and their delay into the port is counted into every setup and hold arc. Written without them, the SS model's ``hdr_valid`` setup arc is 7.3 ps smaller and its hold arc 6.4 ps larger, and ``rep_ready``'s 25.7 and 25.1 ps.
+4. **Ideal clock edge.** The model is written with no slew at ``clk``. Our tree delivers 29 ps at SS, which makes the block's first clock buffers about 10 ps slower: written with that slew, every link arc of the SS model moves by 10.4 to 10.5 ps (setup arcs smaller, hold and clock-to-output larger). A scalar arc can't follow the slew that a top delivers.
+
+The data slew at the pins counts as well: written with 55 ps on the data ports (an earlier trial top's slew) against none, the input arcs moved by 12 to 19 ps. Causes 2 to 4 add for some ports and cancel for others, which is why removing one alone can widen a difference.
+
+Traps from the closing guide
+----------------------------
+
+- Clock port driving cell: none of the hand-off SDC's ``set_driving_cell`` lines names ``clk`` or ``mgmt_clk``. Writing the SS model with BUFx2 on the clock ports moves every link arc by 75.8 ps (71.2 ps for setup), so the views flow's fix is in place and matters.
+- Corner mix-up: the SS and FF models written in single-corner ``sta`` sessions equal the delivered ones. The FF model's clock-to-output for ``rep_data[0]`` is 254.7 ps against 451.2 ps at SS.
+- Latency: the model carries no source latency and the top adds none. The views give no figure for the mean arrival from which the port budgets count. The model's clock tree path arcs span 173.1 to 380.4 ps at SS. Their midpoint (276.8 ps) lies 52 ps before the reference register's arrival in the block alone with an ideal clock edge (329 ps, or 345.8 ps late with the derate), so a top balanced to the model alone would clock its registers 50 to 70 ps early. We took the mean from the block's netlist instead (``scripts/view_top/block_latency.tcl``).
+
+Faults in the views
+-------------------
+
+For the views flow, not fixed here:
+
+- The setup and hold arcs carry no derate (cause 2). They would need the derated margins of the block's own timing, which ``write_timing_model`` does not write.
+- Every clock-to-output arc is the latest path (cause 1). Hold at the top needs the earliest, from a hold model or flat timing. ``rep_valid``'s hold at SS is 111 ps optimistic.
+- The data ports' driving cells are counted into the input arcs (cause 3), and the clock is taken as an ideal edge (cause 4). Writing the model without any ``set_driving_cell`` and with the clock and data slews that the top will deliver removed both in our runs.
+- ``hdr_ready``'s clock-to-output arc is its reset gate path, which the block's constraints bound by ``set_max_delay -ignore_clock_latency 862`` and not by a clock check. The model can't carry that exception, so a top times ``hdr_ready``'s setup against the gate: 110.5 ps of slack at SS in the flat view, against 170.8 ps for the functional register. Both views agree here, so the check does not flag it.
+
+The check
+---------
+
+``make view-check`` (``scripts/view_check.mk``) checks that the tools and the seven views exist, synthesizes the top, measures the block's mean clock arrival, lays the top out, runs the four timing sessions in ``sta`` (model and flat, SS and FF, one corner a session, three threads), and compares them with ``scripts/view_top/compare.py``. Each session writes one line for each link port (setup and hold slack of the worst path through the top's own cell on the port's net, and in the flat view the outside time) and ends with ``end``. The comparison fails when a port's setup or hold differs by more than 5 ps, when a port is timed in one view only, when a link has no timed port, or when a report is missing, cut short or has a line that it does not parse. A step that stops, crashes or runs past 900 s fails the target.
+
+Four runs of the final scripts took 2 min 7 s to 2 min 37 s each, the last on run H's views 2 min 37 s, while other work kept the machine's load near its 15 cores.
+
+.. list-table:: Seen to fail
+   :header-rows: 1
+
+   * - Bad input
+     - What it printed
+   * - the SS model given as the FF model (``VIEWS`` pointing at a copy of the views)
+     - FF differences up to -319.0 ps (``rep_valid`` hold) and +311.4 ps (``rep_valid`` setup), ``VIEW CHECK: FAIL 1073 failures in 1092 port checks at a limit of 5 ps``
+   * - views without ``mvpn_disp_ff.spef``
+     - ``VIEW CHECK: FAIL no build/viewtop/missing/mvpn_disp_ff.spef`` before any tool ran
+   * - a flat report cut short
+     - ``report does not end, the timing run stopped early``
+   * - a report line with a field missing
+     - ``unparsed line: port hdr_data[3] 12.5``
+   * - every slack set to none
+     - ``no port timed in both views`` for every link
+
+The bad views were made under ``build/viewtop`` from the real ones. Reports that agree (a flat report given as both views) pass with ``VIEW CHECK: PASS 1092 port checks within 5 ps``. The check has not passed on any real views.
+
+OpenSTA traps met on the way:
+
+- The pin property ``slack_min`` read 95 ps off the worst hold path through a pin in the flat view, so the slacks come from ``find_timing_paths``.
+- Asking for a pin's arrival before the first timing update crashes ``sta``.
+- Each ``find_timing_paths`` frees the paths of the one before, so a path's figures are read at once.
+
+Not run
+-------
+
+- The TT model was not timed.
+- The top was not routed in detail or extracted in the check, and has no power grid, DRC, LVS or sign-off run. Its hold was not repaired, and the links' hold slack is at least 150 ps at FF in the flat view.
+- The cause runs (models written in ``sta``, derates removed) were scratch runs outside the check and are not kept. Their figures are in the table above. No run corrected cause 1.
+- The views flow was not changed, so ``make view-check`` fails on run H's views until it is.
