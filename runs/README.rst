@@ -130,5 +130,32 @@ Runs
      - 0 at a 30% reduction
      - 0 router violations; sign-off routing, DRC and LVS pass
      - 3,416 cells (sign-off's cell area) and 19,663 macros
+   * - Run I, chain ends and scan units, port sinks, slew margin, ECO from guides (`record <closure_run_i.rst>`_; whole sign-off run 3)
+     - ``380933d``, fresh clone, ``make signoff``
+     - GDS after the ECO stage; whole sign-off run 3 (``--record``)
+     - +18.9 at global route; +19.2 at sign-off
+     - 0 at sign-off
+     - +5.1 at global route (FF); -2.3 at sign-off (FF, 1 endpoint)
+     - 0 at a 30% reduction
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,477 cells (sign-off's cell area) and 19,663 macros
+   * - Run J, release 1.0 (`record <closure_run_i.rst>`_; whole sign-off run 4: `record <signoff_run4.rst>`_)
+     - ``7cb04f5``, fresh clone, ``make signoff``
+     - GDS after the ECO stage; whole sign-off run 4 (``--record``) and the release run
+     - +18.9 at global route; +19.2 at sign-off
+     - 0 at sign-off
+     - +5.1 at global route (FF); -2.3 at sign-off (FF, 1 endpoint)
+     - 0 at a 30% reduction
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,477 cells (sign-off's cell area) and 19,663 macros
+   * - Run K, run I's route with the ECO's hold margin at 10 ps (`record <closure_run_i.rst>`_)
+     - ``7cb04f5`` with the margin changed in the working tree, not committed
+     - GDS after the ECO stage; no sign-off run
+     - -19.8 on the flow's extraction
+     - -48.6 on the flow's extraction
+     - -1.8 on the flow's extraction (FF)
+     - not rerun
+     - 0 router violations
+     - not read
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

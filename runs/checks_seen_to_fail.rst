@@ -45,6 +45,24 @@ Each check that the project writes was run once on a bad input and failed as it 
    * - ``make check-bus-slack``
      - clock tightened until a stage misses
      - ``misses setup by 50.4 ps``
+   * - ``make check-clocks``, macro slack columns
+     - run I's final database with a functional SDC that adds a false path from every macro
+     - ``FAIL no setup or hold slack at the inputs or outputs of u_ctx_lookup.u_bank0.u_macro``
+   * - ``make check-latency``, the new latency figures
+     - a bench copy that does not print one of them
+     - ``FAIL no node_gap_row_writes_cycles figure``
+   * - ``make bench-contexts-11``
+     - a top whose default stays at 16, a missing long-list figure, a broken bench source, a changed expected request
+     - each stops the target with its message
+   * - ``make pin-table``
+     - a missing LEF; an ``ANTENNAGATEAREA`` line inside the ``rep_ready`` pin; a RECT with three numbers
+     - ``can't read``; ``can't parse 'ANTENNAGATEAREA 0.012 LAYER M4 ;' in pin rep_ready``
+   * - ``make bus-routes``
+     - a missing database; the placed database; a plan whose station pattern matches nothing
+     - ``no file``; ``net _04535_ has no routed wire``; ``station at edge 8 names no register of the database``
+   * - ``make view-check``
+     - the SS model given as the FF one; a missing FF SPEF; a report cut short, a line it can't parse and all slacks empty
+     - 1,073 failures (FF differences up to 319 ps); each of the others fails before or at the comparison
    * - model self-checks
      - a broken fold and swapped first and last bits
      - the hand-worked hash and request examples fail

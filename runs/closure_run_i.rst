@@ -100,3 +100,60 @@ The ECO stage stopped three times on the same pin in run H's tries, on a net tha
    [ERROR DRT-1231] Pin u_drop_counters.snapshot\[7\]$_DFF_P_/SE does not have access point
 
 We repeated the repair in a session of its own and listed every cell that it added, resized or moved in the row of that flop within 40 um. There was one, a new buffer 37 um away, so no edit stood at the pin. Pin access on run H's first route and on the repaired database gave the pin the same preferred access point (M1), and reported no pin without one. The router raises DRT-1231 in a worker that takes in a pin because a kept wire of its net touches it, when none of the pin's access points lies inside the worker's box. That happens only with kept wires, so the stage now destroys every signal wire when the repair changed anything and routes again from the guides, which the incremental global route keeps up to date. With no change it keeps the routing. The retry that destroys a stopped net's wires stays as a guard. The same probe found that the stage's repair had used HB1xp67, which the flow bars, because a run script gets no dont-use list from the flow. The stage now sets it.
+
+Routed runs from fresh clones
+-----------------------------
+
+Run I is ``make signoff`` from a fresh clone of ``380933d`` with an empty ``build/``, at 8 threads (detailed routing too). Run J is the same from a fresh clone of ``7cb04f5``, which differs from ``380933d`` only in documents and in ``signoff/pending``, emptied for the closing run. Both runs gave the same database at every stage (same tree-stage and ECO log lines), so the figures below are run J's unless marked.
+
+.. code-block:: text
+
+   detailed route         0 violations
+   ECO before, fast: setup WNS 208.3 ps TNS 0.0 ps, hold WNS -8.4 ps TNS -34.4 ps
+   ECO PORT CLOCKS 2 delay buffers added, 2 leaves late by more than 20 ps
+   [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   ECO 125 nets changed
+   ECO route from the guides: 4,222 violations after the first pass, 645, 321, 12, 1, 1, 0 after the seventh
+   ECO after, slow: setup WNS 19.2 ps TNS 0.0 ps, hold WNS 12.6 ps TNS 0.0 ps
+   ECO after, fast: setup WNS 212.2 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -2.3 ps
+
+The whole sign-off run (run I: run 3; run J: run 4, ``runs/signoff_run4.rst``) passed routing, DRC, LVS and port skew (22.7 ps against 44.45 ps), and left two misses:
+
+.. code-block:: text
+
+   fail hold/func/FF -0.002267 ns (at least 0), u_table_write.wr_data[12]$_DFF_P_/QN to u_ctx_lookup.write_data[12]$_SDFF_PN0_/D; 1 of 10284 endpoints miss
+   fail slew/func/FF 1 pins over; worst place8680/A 0.3208 ns (at most 0.32)
+
+The hold path met the ECO's 5 ps repair margin on the ECO's own extraction before routing, and routing every wire again took 7.3 ps from it. Run K repeated run I's ECO stage on run I's route with a hold margin of 10 ps. It was worse, so the margin stays at 5 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+   ECO 315 nets changed
+   ECO after, slow: setup WNS -19.8 ps TNS -48.6 ps, hold WNS 16.3 ps TNS 0.0 ps
+   ECO after, fast: setup WNS 199.3 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -1.8 ps
+
+The route from the guides moves every path by a few ps, so a repair before it cannot aim at the last picoseconds. A second round on the routed result, with few changes and the routing of only the changed nets, is the fix that we expect to close the last hold path, and it has not been tried. The slew pin reads the same 320.8 ps with the flow's extraction and with sign-off's, at FF only (309.3 ps at SS), and the ECO's slew repair at a 20% margin did not take it up. We have not found why.
+
+.. list-table:: Worst paths by class, run J (OpenSTA on the final database with sign-off's SPEF of that corner, functional SDC, one corner a session)
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Input port to register
+     - +54.1 (``hdr_valid`` to ``u_hdr_ingress.source[0]``)
+     - +2.5 (``hdr_data[59]`` to ``u_hdr_ingress.second_label[15]``)
+   * - Register to output port
+     - +73.0 (``u_rep_egress.out_valid`` to ``rep_valid``)
+     - +46.3 (``u_sg_station1.bank_we[1]`` to ``scan_out[0]``)
+   * - Register to register
+     - +19.2 (``u_oif_walk.node_context[1]`` to ``u_rep_egress.rep_data[8]``)
+     - -2.3 (``u_table_write.wr_data[12]`` to ``u_ctx_lookup.write_data[12]``)
+   * - Register to macro
+     - +310.6 (``u_oif_walk.write_data[17]`` to OIF bank 3)
+     - +22.1 (``u_sg_station0.row[88]`` to (S,G) station 0, bank 1)
+   * - Macro to register
+     - +254.5 ((S,G) station 3, bank 1, to ``u_sg_station3.bank_hit[1]``)
+     - +96.3 ((S,G) station 0, bank 1, to ``u_sg_station0.upstream_pe[0][16]``)
