@@ -86,14 +86,14 @@ The row-write data is held from the copy to the acknowledge, so its path to each
 Checked and not checked
 -----------------------
 
-The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run H it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
+The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run J it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
 
-Routed figures of run H
+Routed figures of run J
 -----------------------
 
-Run H (RTL ``bd10803``, flow ``7f28724``, routed without an ECO) is the first routed database measured against the plan. The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
+Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the release run. The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
 
-.. list-table:: Planned bus stages, routed (run H)
+.. list-table:: Planned bus stages, routed (run J)
    :header-rows: 1
 
    * - Bus
@@ -107,223 +107,223 @@ Run H (RTL ``bd10803``, flow ``7f28724``, routed without an ECO) is the first ro
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair0
-     - 329.5
+     - 270.8
      - 106
-     - 6
-     - 350
-     - 19,866
+     - 7
+     - 400
+     - 14,855
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair1
-     - 357.6
+     - 298.4
      - 106
-     - 6
-     - 393
-     - 22,528
+     - 7
+     - 513
+     - 20,925
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair2
-     - 335.2
+     - 321.3
      - 106
-     - 6
-     - 426
-     - 24,836
+     - 7
+     - 560
+     - 22,593
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair3
-     - 289.3
+     - 285.4
      - 106
-     - 7
-     - 424
-     - 23,719
+     - 9
+     - 551
+     - 23,030
    * - ``sg_result_chain``
      - e7 sg_pair0
      - e8 sg_pair3
-     - 157.5
+     - 181.8
      - 12
-     - 3
-     - 20
-     - 4,241
+     - 5
+     - 35
+     - 4,260
    * - ``sg_result_chain``
      - e7 sg_pair1
      - e8 sg_pair3
-     - 257.8
+     - 327.8
      - 12
-     - 4
-     - 18
-     - 2,877
+     - 5
+     - 31
+     - 2,919
    * - ``sg_result_chain``
      - e7 sg_pair2
      - e8 sg_pair3
-     - 297.0
+     - 323.4
      - 12
-     - 3
-     - 17
-     - 1,720
+     - 5
+     - 20
+     - 1,849
    * - ``sg_result_chain``
      - e7 sg_pair3
      - e8 sg_pair3
-     - 326.0
+     - 332.3
      - 12
-     - 3
-     - 16
-     - 1,309
+     - 4
+     - 18
+     - 1,412
    * - ``context_fields``
      - e4 context_pair
      - e6 context_pair
-     - 425.5
+     - 407.8
      - 16
-     - 3
-     - 23
-     - 1,741
+     - 5
+     - 35
+     - 1,765
    * - ``context_fields``
      - e6 context_pair
      - e8 sg_pair3
-     - 462.5
+     - 552.6
      - 10
-     - 3
-     - 24
-     - 1,690
+     - 4
+     - 40
+     - 1,676
    * - ``handle_length``
      - e1 west
      - e2 middle_third
-     - 387.1
+     - 465.3
      - 42
-     - 5
-     - 106
-     - 7,256
+     - 6
+     - 161
+     - 7,318
    * - ``handle_length``
      - e2 middle_third
      - e3 oif_pair0
-     - 238.6
+     - 265.2
      - 864
-     - 6
-     - 144
-     - 8,836
+     - 7
+     - 183
+     - 8,838
    * - ``row_write``
      - e0 west
      - e1 context_pair
-     - 449.7
+     - 484.1
      - 64
-     - 4
+     - 5
      - 139
-     - 6,320
+     - 3,358
    * - ``row_write``
      - e0 west
      - e4 context_pair
-     - 483.3
+     - 488.7
      - 98
-     - 4
+     - 6
      - 214
-     - 3,587
+     - 3,134
    * - ``row_write``
      - e0 west
      - e9 oif_pair0
-     - 192.7
+     - 186.8
      - 128
-     - 6
-     - 452
-     - 40,909
+     - 10
+     - 767
+     - 40,586
    * - ``drop_events``
      - e4 context_pair
      - e10 west
-     - 669.8
+     - 680.5
      - 1
      - 3
      - 3
-     - 11
+     - 5
    * - ``drop_events``
      - e9 sg_pair3
      - e10 west
-     - 499.0
+     - 462.4
      - 2
-     - 3
-     - 6
-     - 503
+     - 5
+     - 10
+     - 571
    * - ``walk_free``
      - e13 oif_pair0
      - e14 middle_third
-     - 529.0
+     - 427.0
      - 24
-     - 2
-     - 29
-     - 3,930
+     - 5
+     - 69
+     - 4,243
    * - ``walk_free``
      - e14 middle_third
      - e15 west
-     - 403.1
+     - 355.1
      - 24
      - 5
-     - 110
-     - 6,230
+     - 120
+     - 6,323
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter0
-     - 515.2
+     - 530.2
      - 1
-     - 1
-     - 1
-     - 143
+     - 3
+     - 3
+     - 155
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter1
-     - 589.5
+     - 606.9
      - 1
-     - 0
-     - 0
-     - 85
+     - 2
+     - 2
+     - 99
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter2
-     - 571.3
+     - 650.5
      - 1
      - 1
      - 1
-     - 88
+     - 20
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter3
-     - 440.6
+     - 448.8
      - 1
-     - 3
-     - 3
-     - 267
+     - 4
+     - 4
+     - 211
    * - ``synchronous_reset``
      - e1 quarter0
      - e2 quarter0
-     - 616.0
+     - 621.9
      - 4
      - 2
      - 2
-     - 66
+     - 67
    * - ``synchronous_reset``
      - e1 quarter1
      - e2 quarter0
-     - 670.3
+     - 644.2
      - 3
      - 1
      - 1
-     - 3
+     - 5
    * - ``synchronous_reset``
      - e1 quarter2
      - e2 quarter0
-     - 654.7
+     - 624.8
      - 2
      - 1
      - 1
-     - 78
+     - 60
    * - ``synchronous_reset``
      - e1 quarter3
      - e2 quarter0
-     - 615.9
+     - 653.1
      - 2
      - 2
      - 2
-     - 161
+     - 110
 
-Every stage meets setup at SS, the worst by 157.5 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement.
+Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement.
 
-.. list-table:: Planned buses, routed (run H)
+.. list-table:: Planned buses, routed (run J)
    :header-rows: 1
 
    * - Bus
@@ -339,93 +339,93 @@ Every stage meets setup at SS, the worst by 157.5 ps on the (S,G) result chain f
      - On the planned layer
    * - ``sg_index_tag``
      - 2
-     - 7
-     - 521
-     - 12,271
-     - 6,920
-     - 2,690
-     - 1,167
-     - 8,592
+     - 9
+     - 730
+     - 12,691
+     - 6,873
+     - 2,903
+     - 1,454
+     - 7,917
      - 0
-     - 27% (M6)
+     - 25% (M6)
    * - ``sg_result_chain``
      - 3
-     - 4
-     - 29
-     - 480
-     - 1,353
-     - 220
-     - 291
-     - 2,551
+     - 5
+     - 45
+     - 533
+     - 1,332
+     - 252
+     - 412
+     - 2,617
      - 0
-     - 52% (M6)
+     - 51% (M6)
    * - ``context_fields``
      - 3
-     - 3
-     - 47
-     - 802
-     - 649
-     - 915
-     - 172
-     - 825
-     - 68
-     - 24% (M6)
+     - 5
+     - 75
+     - 525
+     - 443
+     - 833
+     - 455
+     - 1,185
+     - 0
+     - 34% (M6)
    * - ``handle_length``
      - 5
-     - 6
-     - 250
-     - 2,631
-     - 2,346
-     - 2,172
-     - 829
-     - 8,112
-     - 2
-     - 50% (M6)
+     - 7
+     - 344
+     - 2,694
+     - 2,327
+     - 1,582
+     - 973
+     - 8,581
+     - 0
+     - 53% (M6)
    * - ``row_write``
      - 5
-     - 6 (5 without hold buffers)
-     - 633 and 18 hold buffers
-     - 11,516
-     - 3,073
-     - 16,682
-     - 865
-     - 10,394
+     - 10 (8 without hold buffers)
+     - 948 and 77 hold buffers
+     - 15,330
+     - 2,904
+     - 13,744
+     - 749
+     - 9,490
      - 1
-     - 24% (M6)
+     - 22% (M6)
    * - ``drop_events``
      - 4
-     - 3
+     - 5
+     - 13
+     - 141
+     - 93
+     - 192
      - 9
-     - 21
-     - 29
-     - 155
-     - 12
-     - 296
+     - 141
      - 0
-     - 30% (M4)
+     - 33% (M4)
    * - ``walk_free``
      - 6
      - 5
-     - 139
-     - 1,943
-     - 1,049
-     - 3,343
-     - 841
-     - 2,977
-     - 7
-     - 29% (M6)
+     - 189
+     - 1,781
+     - 1,558
+     - 3,235
+     - 769
+     - 3,223
+     - 0
+     - 31% (M6)
    * - ``synchronous_reset``
      - 7
-     - 3
-     - 10
-     - 89
-     - 262
-     - 1
-     - 94
-     - 187
+     - 4
+     - 13
+     - 156
+     - 222
+     - 83
+     - 60
+     - 68
      - 0
-     - 29% (M6)
+     - 12% (M6)
 
-- Four buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``handle_length`` and ``row_write`` (the last only with its hold buffers). The others stay within it. The deepest bit of ``sg_index_tag``, into station 3, passes two buffers from placement repair and five wire repeaters that the flow placed in the macro channels, down to about y = 22 um and back up to the spine (a trace of that bit on run H). Every one of their stages keeps at least 157.5 ps of setup slack at SS.
-- On the buses planned along M6, M6 carries 24 to 52% of the wire. The share is low partly because whole nets are counted, and their local branches run on M2 and M3. ``row_write`` has more wire on M4, in the spine, than on M6 over the macros, and ``drop_events``, planned on M4, has more on M6 than on M4.
-- M7 is hardly used by any bus, and the whole design has 362 um on it (whole sign-off run 2). The vertical runs into the channels are on M3 and M5.
+- Six buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``context_fields``, ``handle_length``, ``row_write`` (also without its hold buffers) and ``drop_events``. ``walk_free`` and ``synchronous_reset`` stay within it. The deepest bit of ``sg_index_tag`` on run J, nine repeaters into station 3, has not been traced. On run H its deepest bit (seven) passed two buffers from placement repair and five wire repeaters that the flow placed in the macro channels. Every stage of the six buses keeps at least 181.8 ps of setup slack at SS.
+- On the buses planned along M6, M6 carries 12 to 53% of the wire. The share is low partly because whole nets are counted, and their local branches run on M2 and M3. ``row_write`` has more wire on M4, in the spine, than on M6 over the macros. ``drop_events``, planned on M4, has most of its wire there.
+- M7 is hardly used by any bus, and the whole design has 172 um on it (whole sign-off run 4). The vertical runs into the channels are on M3 and M5.

@@ -3,14 +3,14 @@ Integration of mvpn_disp
 
 ``mvpn_disp`` is handed to the chip as one flat hard block, a 3.5:1 strip with 16 fakeram macros on its south core edge, headers entering on the west edge, replication requests leaving on the east edge, and the register port, clocks, resets and scan ports on the north edge. The chip connects it to the egress parser, the replication engine and the management bus, feeds it two clocks and two resets, and supplies it from bumps over its M9 straps.
 
-The block is not signed off. Its figures here come from run H (RTL ``bd10803``, flow ``7f28724``, routed without an ECO) and from whole sign-off run 2 on it (record *Whole sign-off run 2: run H, routed without an ECO*), unless a table names another run. They are kept in tables so that the release run can replace them.
+The block is not signed off. Whole sign-off run 4 misses hold by 2.3 ps at FF on one register path and slew by 0.8 ps at FF on one pin (see Open items). The figures here come from run J, the release run (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage), and from whole sign-off run 4 on it (record *Whole sign-off run 4 and the release run: run J*), unless a table names another run.
 
 Outline
 -------
 
 The core sits 2.16 um inside the die on every side. The macros stand on the south core edge and the spine above them carries the long buses and the logic between the tables (the specification, *Floorplan*).
 
-.. list-table:: Outline from the run H database, areas from whole sign-off run 2
+.. list-table:: Outline from the run J database, areas from whole sign-off run 4
    :header-rows: 1
 
    * - Box
@@ -34,7 +34,7 @@ Pins
 
 Headers enter on the west edge and requests leave on the east edge, both on M4. The register port, both clocks, both resets and the scan ports are on the north edge on M5, the register port in the west third. No pin is on the south edge. The pin placer chose the order of the bits along each edge, so a bus is not in bit order and the chip takes every bit's position from the abstract.
 
-The tables below are generated from the LEF abstract of run H (``build/views/mvpn_disp.lef``) by ``make pin-table``, which runs ``scripts/pin_table.py``. The supply pins are described under Power.
+The tables below are generated from the LEF abstract of run J by ``make pin-table``, which runs ``scripts/pin_table.py``. The supply pins on M8 and M9 are described under Power.
 
 .. include:: integration_pins.rst
 
@@ -43,7 +43,7 @@ Clocks
 
 The core clock ``clk`` runs at 889 ps (1.125 GHz) and the management clock ``mgmt_clk`` at 4 ns (250 MHz), asynchronous to it (the specification, *Parameters and names*). Both enter on the north edge and drive their own trees inside the block (the specification, *Clocks, gating and scan*). The block is closed with propagated clocks and no source latency, so every insertion delay below is counted from the block's clock pin. Insertion is taken midway between the early and late arrival of the rising edge, with the block's derates, as the project's clocks check takes it.
 
-.. list-table:: Clock insertion at the port registers in ps, mean (least to most), STA on run H with the views' SPEF, one corner a session
+.. list-table:: Clock insertion at the port registers in ps, mean (least to most), STA on run J with the views' SPEF, one corner a session
    :header-rows: 1
 
    * - Registers
@@ -53,50 +53,50 @@ The core clock ``clk`` runs at 889 ps (1.125 GHz) and the management clock ``mgm
      - FF
    * - Registers loaded from ``hdr_valid`` and ``hdr_data``
      - 171
-     - 408.4 (377.5 to 437.3)
-     - 299.7 (277.2 to 324.9)
-     - 236.8 (218.3 to 259.9)
+     - 390.5 (378.6 to 406.5)
+     - 288.3 (277.8 to 302.3)
+     - 228.5 (219.1 to 241.0)
    * - Register driving ``hdr_ready``
      - 1
-     - 434.5
-     - 322.0
-     - 256.8
+     - 405.9
+     - 301.5
+     - 240.2
    * - Registers loaded from ``rep_ready``
      - 136
-     - 377.1 (365.8 to 383.3)
-     - 268.6 (262.1 to 273.6)
-     - 206.8 (201.5 to 211.1)
+     - 382.1 (374.2 to 397.7)
+     - 272.3 (266.0 to 285.4)
+     - 209.8 (204.1 to 221.9)
    * - Registers driving ``rep_valid`` and ``rep_data``
      - 129
-     - 377.1 (365.8 to 383.3)
-     - 268.6 (262.1 to 273.6)
-     - 206.8 (201.5 to 211.1)
+     - 382.0 (374.2 to 397.7)
+     - 272.3 (266.0 to 285.4)
+     - 209.7 (204.1 to 221.9)
    * - Registers loaded from the register port (``mgmt_clk``)
      - 44
-     - 247.3 (246.2 to 248.7)
-     - 172.1 (170.9 to 173.5)
-     - 129.6 (128.1 to 131.1)
+     - 248.6 (246.4 to 250.1)
+     - 172.9 (170.4 to 174.4)
+     - 130.0 (127.4 to 131.6)
    * - Registers driving ``reg_ack`` and ``reg_rdata`` (``mgmt_clk``)
      - 33
-     - 246.4 (243.5 to 248.1)
-     - 171.1 (168.2 to 172.5)
-     - 128.6 (125.6 to 130.0)
+     - 247.6 (244.4 to 250.4)
+     - 171.8 (168.5 to 174.2)
+     - 128.9 (125.5 to 131.1)
    * - Every ``clk`` register
      - 4,077
-     - 393.8 (335.1 to 441.8)
-     - 282.4 (235.6 to 324.9)
-     - 219.1 (179.4 to 259.9)
+     - 393.4 (341.5 to 452.3)
+     - 282.5 (240.9 to 336.0)
+     - 219.2 (183.7 to 268.7)
    * - Every ``mgmt_clk`` register
      - 255
-     - 252.8 (243.5 to 259.0)
-     - 175.6 (168.2 to 180.2)
-     - 131.9 (125.6 to 135.6)
+     - 254.3 (244.4 to 261.3)
+     - 176.7 (168.5 to 181.7)
+     - 132.7 (125.5 to 136.5)
 
-The macros are left out of every row, and the reset synchronizers that gate ``hdr_ready``, ``rep_valid`` and ``reg_ack`` are left out of the port rows. ``make check-clocks`` on run H gives the same input rows at SS and FF, while its output rows count those synchronizers too. The mean over every register of a clock is the arrival that the port budgets are referred to, and whole sign-off run 2 reports the same means at all three corners.
+The macros are left out of every row, and the reset synchronizers that gate ``hdr_ready``, ``rep_valid`` and ``reg_ack`` are left out of the port rows. ``make check-clocks`` on run J gives the same input rows at SS and FF, while its output rows count those synchronizers too. The mean over every register of a clock is the arrival that the port budgets are referred to, and whole sign-off run 4 reports the same means at all three corners.
 
-The specification keeps the port registers within 5% of the period of that mean (44.45 ps for ``clk``). Whole sign-off run 2 measured the largest distance as follows.
+The specification keeps the port registers within 5% of the period of that mean (44.45 ps for ``clk``). Whole sign-off run 4 measured the largest distance as follows.
 
-.. list-table:: Largest distance of a port register from the mean arrival in ps (whole sign-off run 2)
+.. list-table:: Largest distance of a port register from the mean arrival in ps (whole sign-off run 4)
    :header-rows: 1
 
    * - Clock
@@ -106,23 +106,23 @@ The specification keeps the port registers within 5% of the period of that mean 
      - FF
    * - ``clk``
      - 44.45
-     - 47.3 (2 of 323 over)
-     - 42.5
-     - 40.8
+     - 22.7
+     - 19.9
+     - 21.8
    * - ``mgmt_clk``
      - 200
-     - 9.2
-     - 7.5
-     - 6.3
+     - 9.9
+     - 8.3
+     - 7.1
 
-The two registers over the limit at SS are the first and the last flop of scan chain 4 (STA on run H). Every functional port register lies within the limit (first table).
+No port register lies over the limit at any corner. The farthest at SS is ``u_rpf_check.result_upstream_pe[6]``, the first flop of scan chain 4, 22.7 ps after the mean.
 
 Timing models
 ^^^^^^^^^^^^^
 
 The Liberty models were written by OpenSTA from the final database with the hand-off SDC, the clocks propagated and the source latency set to zero. The block's own clock insertion is inside every arc. Setup and hold at the inputs and clock-to-output at the outputs are measured from the clock pin, and each clock pin carries its tree as a minimum and maximum clock tree path.
 
-.. list-table:: Clock tree path of the Liberty models, rising edge, in ps (run H views)
+.. list-table:: Clock tree path of the Liberty models, rising edge, in ps (run J views)
    :header-rows: 1
 
    * - Clock
@@ -133,19 +133,19 @@ The Liberty models were written by OpenSTA from the final database with the hand
      - FF min
      - FF max
    * - ``clk``
-     - 173.1
-     - 380.4
-     - 127.7
-     - 292.8
-     - 101.1
-     - 243.3
+     - 167.0
+     - 391.8
+     - 128.2
+     - 304.4
+     - 103.5
+     - 252.6
    * - ``mgmt_clk``
-     - 169.2
-     - 198.3
-     - 123.7
-     - 145.8
-     - 97.6
-     - 115.4
+     - 168.7
+     - 199.3
+     - 123.1
+     - 146.6
+     - 97.0
+     - 116.0
 
 The models leave out:
 
@@ -166,9 +166,9 @@ The specification (*Timing budgets*) splits each link at the port registers:
 
 The functional SDC gives the chip's share as input and output delays of 355 ps (header link), 445 ps (replication link) and 1,800 ps (register port), with 0 ps as the minimum. They are measured from the mean clock arrival at the block's registers (table under Clocks). Every input is driven by a ``BUFx2`` and the outputs carry 3 fF (``hdr_ready``), 10 fF (replication link) and 5 fF (register port). The chip therefore meets the budgets when its register on the far side of a link is clocked at that mean arrival. With any other clocking it times the link with the Liberty model, which carries the block's side.
 
-The hand-off SDC names one register's clock pin as the reference of these delays (``u_rpf_check.carry_valid[1]$_SDFF_PP0_/CLK`` for ``clk`` and ``u_mgmt_regs.command[28]$_DFF_P_/CLK`` for ``mgmt_clk``). That pin exists in the netlist view only, not in the Liberty model.
+The hand-off SDC names one register's clock pin as the reference of these delays (``u_sg_station2.bank_read$_SDFF_PP0_/CLK`` for ``clk`` and ``u_mgmt_regs.command[2]$_DFF_P_/CLK`` for ``mgmt_clk`` in the views of run J). That pin exists in the netlist view only, not in the Liberty model.
 
-.. list-table:: Slack at the port registers in ps, STA on run H with the views' SPEF (whole sign-off run 2 reports the same worst setup and hold at every corner)
+.. list-table:: Slack at the port registers in ps, STA on run J with the views' SPEF (whole sign-off run 4 reports the same figure wherever its worst path of a class is a port path)
    :header-rows: 1
 
    * - Paths
@@ -179,77 +179,77 @@ The hand-off SDC names one register's clock pin as the reference of these delays
      - Hold TT
      - Hold FF
    * - ``hdr_valid``, ``hdr_data`` to the header input register
-     - 5.7
-     - 125.9
-     - 183.5
-     - 57.3
-     - 28.1
-     - 4.2
-   * - ``hdr_ready`` register to the pin
-     - 240.8
-     - 313.0
-     - 356.2
-     - 209.0
-     - 152.2
-     - 120.4
-   * - ``rep_ready`` to the output registers
-     - 42.9
-     - 153.1
-     - 209.2
      - 54.1
-     - 35.5
-     - 23.1
+     - 163.1
+     - 216.4
+     - 49.5
+     - 20.4
+     - 2.5
+   * - ``hdr_ready`` register to the pin
+     - 270.8
+     - 335.8
+     - 373.4
+     - 186.4
+     - 137.3
+     - 107.4
+   * - ``rep_ready`` to the output registers
+     - 55.5
+     - 162.1
+     - 216.6
+     - 49.6
+     - 31.3
+     - 21.3
    * - Output registers to ``rep_valid``, ``rep_data``
-     - 60.2
-     - 179.0
-     - 245.9
-     - 106.9
-     - 67.9
-     - 47.6
+     - 73.0
+     - 185.9
+     - 247.4
+     - 117.8
+     - 74.7
+     - 49.7
    * - Register port inputs
-     - 1,985.4
-     - 2,048.4
-     - 2,078.4
-     - 23.4
-     - 9.0
-     - 1.5
+     - 1,983.8
+     - 2,046.8
+     - 2,078.1
+     - 25.2
+     - 11.7
+     - 6.7
    * - Register port outputs
-     - 1,790.7
-     - 1,914.5
-     - 1,983.4
-     - 115.5
-     - 74.6
-     - 51.2
+     - 1,753.1
+     - 1,891.2
+     - 1,966.6
+     - 114.9
+     - 73.5
+     - 50.2
    * - ``scan_in`` in the functional mode (half a period)
-     - 118.5
-     - 196.4
-     - 237.4
-     - -2.1
-     - 1.8
-     - -3.6
-   * - ``scan_out`` in the functional mode (half a period)
-     - 144.7
-     - 215.6
+     - 179.6
      - 260.6
-     - 102.4
-     - 66.8
-     - 46.2
+     - 302.6
+     - 13.6
+     - 10.5
+     - 3.0
+   * - ``scan_out`` in the functional mode (half a period)
+     - 191.5
+     - 268.8
+     - 312.2
+     - 114.7
+     - 72.0
+     - 46.3
    * - Reset gates to ``hdr_ready`` and ``rep_valid`` (maximum delay 862 ps)
-     - 163.7
-     - 245.7
-     - 288.9
+     - 149.4
+     - 237.0
+     - 284.7
      -
      -
      -
    * - Reset gate to ``reg_ack`` (maximum delay 3,973 ps)
-     - 1,862.3
-     - 1,958.2
-     - 2,011.5
+     - 1,864.2
+     - 1,960.4
+     - 2,013.3
      -
      -
      -
 
-The header inputs are the tightest link. Their worst path runs from ``hdr_valid`` through its buffer tree into the load select of the header register. Hold is thin at FF on the register port and the header data, so the chip must not let an input change before the reference edge. The scan inputs miss hold at SS and FF (see Open items).
+The header and replication inputs are the tightest links at SS (54.1 and 55.5 ps). The worst header path runs from ``hdr_valid`` to ``u_hdr_ingress.source[0]``. Hold is thin at FF on the header data, the scan inputs and the register port, so the chip must not let an input change before the reference edge. Every port path meets setup and hold at every corner.
 
 Resets
 ------
@@ -273,15 +273,15 @@ The minimum lengths cover the synchronizer, the reset tree, one edge at every ga
 
 The functional SDC bounds each reset from its pin to the clear pins of its synchronizers by one period of its clock, without clock latency (889 ps for ``rst_n``, 4,000 ps for ``mgmt_rst_n``), and gives the release no hold relation to the clock.
 
-.. list-table:: Worst recovery slack in ps, ``rst_n`` to a port-group synchronizer (whole sign-off run 2)
+.. list-table:: Worst recovery slack in ps, ``rst_n`` to a port-group synchronizer (whole sign-off run 4)
    :header-rows: 1
 
    * - SS
      - TT
      - FF
-   * - 788.6
-     - 820.8
-     - 839.5
+   * - 775.0
+     - 809.6
+     - 828.8
 
 Management sequences
 --------------------
@@ -296,22 +296,30 @@ The register port is a request and acknowledge handshake on ``mgmt_clk``. The se
 Scan
 ----
 
-Every flop but the reset synchronizers is a scan flop on one of eight chains, and no chain mixes clocks. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Two chains deliver the shifted bits inverted, because an odd number of inverting outputs lies on their way.
+Every flop but the reset synchronizers is a scan flop on one of eight chains, and no chain mixes clocks. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Four chains deliver the shifted bits inverted, because an odd number of inverting outputs lies on their way.
 
-.. list-table:: Scan chains (``make check-scan`` on run H: 8 chains, 4,322 flops, 523 bits compared, pass)
+.. list-table:: Scan chains (``make check-scan`` on run J: 8 chains, 4,322 flops, 537 bits compared, pass)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Output inverted
-   * - 0 to 5
+   * - 0, 1, 4 and 5
      - ``clk``
-     - 582 each
+     - 584 each
      - no
-   * - 6
+   * - 2
+     - ``clk``
+     - 575
+     - yes
+   * - 3
      - ``clk``
      - 579
+     - yes
+   * - 6
+     - ``clk``
+     - 581
      - yes
    * - 7
      - ``mgmt_clk``
@@ -322,7 +330,7 @@ The ten reset synchronizer flops are on no chain (same check).
 
 The shift mode holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz). Its constraints assume a tester that drives every input between 0 and 3 ns after the clock edge and samples every output with a 3 ns setup and 0 ns hold, each against the mean clock arrival of the port's own domain, with a ``BUFx2`` on every input and 10 fF on every output. The sign-off configuration gives the shift mode the same port timing. In the functional mode the scan ports keep half of their clock's period (444 ps for chains 0 to 6 and 2,000 ps for chain 7).
 
-.. list-table:: Shift mode, worst slack in ps (whole sign-off run 2)
+.. list-table:: Shift mode, worst slack in ps (whole sign-off run 4)
    :header-rows: 1
 
    * - Check
@@ -330,46 +338,24 @@ The shift mode holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz). I
      - TT
      - FF
    * - Setup
-     - 443.9
-     - 582.1
-     - 658.1
+     - 493.4
+     - 615.1
+     - 683.2
    * - Hold
-     - -2.1
-     - 1.8
-     - -3.6
+     - 12.6
+     - 10.5
+     - -2.3
 
-The hold misses are the same as in the functional mode. At SS the path from ``scan_in[3]`` into chain 3 misses. At FF the path from ``scan_in[4]`` into chain 4 misses, and so do three links between flops inside chains (STA on run H). Neither mode times a change of ``scan_en``, so the tester switches it only while both clocks are stopped.
+The hold miss at FF is the register path that misses in the functional mode, from ``u_table_write.wr_data[12]`` to ``u_ctx_lookup.write_data[12]``, and no scan port or link inside a chain misses. Neither mode times a change of ``scan_en``, so the tester switches it only while both clocks are stopped.
 
 Power
 -----
 
-The block's grid ends in M8 and M9 straps at the chip's pitch (the specification, *Power*). The M9 straps are the supply pins of the abstract and run the full core height (supply pin table under Pins). The M8 straps run east-west below them, inside the block and under the abstract's obstruction, so the chip reaches them only through the M9 straps. On both layers each VDD strap lies 3.6 um from its VSS neighbour, centre to centre.
-
-.. list-table:: M8 straps (run H database)
-   :header-rows: 1
-
-   * - Net
-     - Straps
-     - Width (um)
-     - Pitch (um)
-     - First centre, y (um)
-     - x (um)
-   * - ``VDD``
-     - 5
-     - 1.6
-     - 25
-     - 9.760
-     - 4.932 to 385.560
-   * - ``VSS``
-     - 5
-     - 1.6
-     - 25
-     - 6.160
-     - 3.888 to 382.432
+The block's grid ends in M8 and M9 straps at the chip's pitch (the specification, *Power*). The straps on both layers are supply pins of the abstract (supply pin table under Pins). The M9 straps run north-south over the full core height, 16 for each net, and the M8 straps run east-west below them over the full core width, 5 for each net. On both layers each VDD strap lies 3.6 um from its VSS neighbour, centre to centre.
 
 The IR figure assumes the chip's bumps over the block as the specification describes them, 50 um apart on the M9 straps and each modelled as its pad footprint. ``make power-sources`` writes these sources from the floorplan into the sign-off configuration.
 
-.. list-table:: Supply sources of the IR analysis (whole sign-off run 2)
+.. list-table:: Supply sources of the IR analysis (whole sign-off run 4)
    :header-rows: 1
 
    * - Rail
@@ -388,7 +374,7 @@ The IR figure assumes the chip's bumps over the block as the specification descr
      - 32.1 and 82.1
      - 16 um pad on a VSS M9 strap, five points along it
 
-.. list-table:: Static IR drop with the bumps as ideal sources, 92.5 mW on the bench workload at TT (whole sign-off run 2, estimates)
+.. list-table:: Static IR drop with the bumps as ideal sources, 93.1 mW on the bench workload at TT (whole sign-off run 4, estimates)
    :header-rows: 1
 
    * - Rail
@@ -397,26 +383,26 @@ The IR figure assumes the chip's bumps over the block as the specification descr
      - Limit
      - Left to the chip
    * - VDD
-     - 1.81% (12.7 mV)
-     - ``u_ctx_lookup.u_bank0`` at (26.52, 23.33)
+     - 2.19% (15.4 mV)
+     - ``macro_clock_tap_0`` at (133.33, 63.45)
      - 3% (21.0 mV at 0.70 V)
-     - 1.19% (8.3 mV)
+     - 0.81% (5.6 mV)
    * - VSS
-     - 2.05% (14.4 mV)
-     - ``u_ctx_lookup.u_bank2`` at (58.24, 22.94)
+     - 2.06% (14.4 mV)
+     - ``macro_clock_buffer_0`` at (36.88, 43.74)
      - 3% (21.0 mV at 0.70 V)
-     - 0.95% (6.6 mV)
+     - 0.94% (6.6 mV)
 
 The last column is what remains of the 3% per rail for the chip's grid and bumps, if the chip holds the drop from its supply to the block's cells to 3%. With fewer or other bumps over the block the sources must be written again and the IR check rerun.
 
 Routing over and around the block
 ---------------------------------
 
-M1 to M7 are the block's layers. Its signals use M2 to M7 and none runs above M7 (whole sign-off run 2). M8 and M9 are the chip's layers, and inside the block they carry only the supply straps.
+M1 to M7 are the block's layers. Its signals use M2 to M7 and none runs above M7 (whole sign-off run 4). M8 and M9 are the chip's layers, and inside the block they carry only the supply straps, which are the abstract's supply pins on both layers.
 
-The abstract obstructs every routing layer over the whole outline except a strip along the south edge. The abstract writer blocks each layer that the block uses over the bounding box of the block's shapes, and the lowest of them is a signal wire at y = 0.337 um.
+The abstract obstructs every routing layer over the whole outline except a strip along the south edge. The abstract writer blocks each layer that the block uses over the bounding box of the block's shapes, and on run J that box starts at y = 0.175 um.
 
-.. list-table:: Obstructions of the LEF abstract (run H views)
+.. list-table:: Obstructions of the LEF abstract (run J views)
    :header-rows: 1
 
    * - Layers
@@ -424,12 +410,12 @@ The abstract obstructs every routing layer over the whole outline except a strip
      - y (um)
    * - M1 to M9
      - 0 to 388.098
-     - 0.337 to 114.210
+     - 0.175 to 114.210
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
      - 0 to 388.098
-     - 0.337 to 114.210
+     - 0.175 to 114.210
 
-The chip therefore routes nothing across the block, on M8 and M9 neither. Its M8 and M9 grid lands on the block's M9 straps instead of crossing them. The strip below y = 0.337 um is not obstructed but lies inside the outline, and the chip keeps its wires out of it as well. Every signal pin is reached from outside the outline on its own layer, M4 on the west and east edges and M5 on the north edge.
+The chip therefore routes nothing across the block, on M8 and M9 neither. Its M8 and M9 grid connects to the block's M8 and M9 straps instead of crossing them. The strip below y = 0.175 um is not obstructed but lies inside the outline, and the chip keeps its wires out of it as well. Every signal pin is reached from outside the outline on its own layer, M4 on the west and east edges and M5 on the north edge.
 
 Views
 -----
@@ -474,23 +460,20 @@ No port figure of this note touches a macro, because every data port is register
 Open items
 ----------
 
-Run H went to GDS without the ECO stage, which is meant to close the three misses below (record *Detailed routing of run F, the ECO stage, and the context macros' stack*).
+Run J went through the ECO stage, and whole sign-off run 4 on it fails on the two misses below, so the block is not signed off (record *Closure run I: chain ends, scan order by clock gate, port sinks and slew margin*, section *Routed runs from fresh clones*). Neither touches a port.
 
-.. list-table:: Open at hand-off (figures from whole sign-off run 2, places from STA on run H and the sign-off's slew report)
+.. list-table:: Open at hand-off (whole sign-off run 4)
    :header-rows: 1
 
    * - Check
      - Figure
      - Where
    * - Hold
-     - -2.1 ps at SS on 1 endpoint, -3.6 ps at FF on 4 (10.5 ps in all), in both modes
-     - at SS ``scan_in[3]`` into chain 3, at FF ``scan_in[4]`` into chain 4 and three links inside chains
-   * - Port registers near the mean arrival
-     - 47.3 ps against 44.45 ps at SS, 2 of 323 registers
-     - first and last flop of scan chain 4
+     - -2.3 ps at FF on 1 of 10,284 endpoints, in both modes (SS and TT pass)
+     - register path from ``u_table_write.wr_data[12]`` to ``u_ctx_lookup.write_data[12]``
    * - Slew
-     - 18 pins over 320 ps at SS (worst 441 ps), 3 at TT, 12 at FF
-     - internal pins, none at a port
+     - 1 pin over 320 ps at FF (320.8 ps), in both modes (SS and TT pass, 309.3 ps at SS)
+     - ``place8680/A``, an internal buffer input
 
 Views at a top
 --------------

@@ -208,3 +208,8 @@ Not run
 - The top was not routed in detail or extracted in the check, and has no power grid, DRC, LVS or sign-off run. Its hold was not repaired, and the links' hold slack is at least 150 ps at FF in the flat view.
 - The cause runs (models written in ``sta``, derates removed) were scratch runs outside the check and are not kept. Their figures are in the table above. No run corrected cause 1.
 - The views flow was not changed, so ``make view-check`` fails on run H's views until it is.
+
+Run I and run J
+---------------
+
+``make view-check`` on the views of run I and of run J (release 1.0), built by ``make`` after ``make signoff`` in each fresh clone, fails in the same way: 958 of 1,092 port checks differ by more than 5 ps, the model optimistic in each. The views flow is unchanged since run H, so the causes above stand.
