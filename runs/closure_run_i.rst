@@ -134,7 +134,7 @@ The hold path met the ECO's 5 ps repair margin on the ECO's own extraction befor
    ECO after, slow: setup WNS -19.8 ps TNS -48.6 ps, hold WNS 16.3 ps TNS 0.0 ps
    ECO after, fast: setup WNS 199.3 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -1.8 ps
 
-The route from the guides moves every path by a few ps, so a repair before it cannot aim at the last picoseconds. A second round on the routed result, with few changes and the routing of only the changed nets, is the fix that we expect to close the last hold path, and it has not been tried. The slew pin reads the same 320.8 ps with the flow's extraction and with sign-off's, at FF only (309.3 ps at SS), and the ECO's slew repair at a 20% margin did not take it up. We have not found why.
+The route from the guides moves every path by a few ps, so a repair before it cannot aim at the last picoseconds. A second round on the routed result, with few changes and the routing of only the changed nets, is the fix that we expect to close the last hold path, and it has not been tried. The slew pin reads the same 320.8 ps with the flow's extraction and with sign-off's, at FF only (309.3 ps at SS). The ECO's extraction of the route before the repair read 289.9 ps at FF, above the 256 ps that the repair's 20% margin aims at, yet the repair left the net, and the route from the guides raised the slew to 320.8 ps. We have not found why the repair left it.
 
 .. list-table:: Worst paths by class, run J (OpenSTA on the final database with sign-off's SPEF of that corner, functional SDC, one corner a session)
    :header-rows: 1

@@ -4,7 +4,7 @@
 
 ![Routed mvpn_disp, run J (release 1.0), 384 x 110 um core](runs/mvpn_disp_routed.png)
 
-The design is **not signed off**. Release 1.0 (commit `7cb04f5`, run J) was built by `make signoff` from a fresh clone with an empty `build/`: it routed to GDS with 0 router violations, the ECO stage completed, and the whole `signoff run` in both modes at SS, TT and FF passed 25 checks, routing, DRC, LVS and the clocks check (port skew) among them. Two misses remain, each smaller than a picosecond or two: hold -2.3 ps at FF on one register-to-register path, and slew 320.8 ps at FF on one pin against 320 ps. Both are in `signoff/pending` with their figures. The figures below come from run J and its whole sign-off run 4 (`runs/signoff_run4.rst`) unless a row says otherwise; the documents and records were written after the release, at the commit that carries this README.
+The design is **not signed off**. Release 1.0 (commit `7cb04f5`, run J) was built by `make signoff` from a fresh clone with an empty `build/`: it routed to GDS with 0 router violations, the ECO stage completed, and the whole `signoff run` in both modes at SS, TT and FF passed 25 checks, routing, DRC, LVS and the clocks check (port skew) among them. Two small misses remain: hold -2.3 ps at FF on one register-to-register path, and slew 320.8 ps at FF on one pin against 320 ps. Both are in `signoff/pending` with their figures. The figures below come from run J and its whole sign-off run 4 (`runs/signoff_run4.rst`) unless a row says otherwise; the documents and records were written after the release, at the commit that carries this README.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed:
 Open:
 
 - Hold -2.3 ps at FF on one register-to-register path in run J. The ECO repaired hold to a 5 ps margin and routing every wire again took 7.3 ps from this path. A 10 ps margin (run K, on run I's route) added 149 hold buffers instead of 53 and came out worse on the flow's extraction (setup -19.8 ps at SS, hold -1.8 ps at FF), so the margin stays at 5 ps. A second repair round after the route from the guides, on its own extraction, is the next step (`runs/closure_run_i.rst`).
-- Slew 320.8 ps at FF (320 ps limit) on `place8680/A`, a pin on a 49-load net behind a BUFx10. The ECO's slew repair (20% margin) did not take it up, and the cause is not found.
+- Slew 320.8 ps at FF (320 ps limit) on `place8680/A`, a pin on a 49-load net behind a BUFx10. The ECO's own extraction read 289.9 ps there before its repair, above the 256 ps that the repair's 20% margin aims at, yet the repair left the net, and the route from the guides then raised it to 320.8 ps. Why the repair left it is not found.
 - The timing models: the view check fails (958 of 1,092 port checks differ by more than 5 ps, the model optimistic). The causes are recorded (clock-to-output arcs carry the latest path only, the model has no derates, the data ports' driving cells are counted into the input arcs, and the model is written with an ideal clock edge); none is fixed.
 
 ## Release 1.0
