@@ -181,7 +181,7 @@ At ``WALK_CONTEXTS`` = 11, the bottom of the accepted range, ``make bench-contex
 Measured latency
 ^^^^^^^^^^^^^^^^
 
-Both fixed latencies are measured on the workload run of the bench, whose 480 headers run three times: without contention, with OIF row writes in the slots, and with ``rep_ready`` low at random (test plan, *Latency figures*). Without contention every one of the 451 forwarded headers gets its first request exactly 13 cycles after it is accepted (minimum, mean and maximum 13), and every further node follows 3 cycles after the one before, in each of the four OIF banks. An OIF row write moves neither figure in the workload, whose lists have one or two nodes, and delays the third and later nodes of a longer list to a gap of 4 cycles (``test=long_lists``). With ``rep_ready`` low at random the figures follow the ready pattern (38 and 16 cycles in this run), and no limit applies. The RTL and the routed netlist give the same figures (RTL: bench runs of the sign-off bench; netlist: ``make check-latency``).
+Both fixed latencies are measured on the workload run of the bench, whose 480 headers run three times: without contention, with OIF row writes in the slots, and with ``rep_ready`` low at random (test plan, *Latency figures*). Without contention every one of the 451 forwarded headers gets its first request exactly 13 cycles after it is accepted (minimum, mean and maximum 13), and every further node follows 3 cycles after the one before, in each of the four OIF banks. An OIF row write moves neither figure in the workload, whose lists have one or two nodes, and delays the third and later nodes of a longer list to a gap of 4 cycles (``test=long_lists``). With ``rep_ready`` low at random the figures follow the ready pattern (38 and 16 cycles in this run), and no limit applies. The RTL and the routed netlist give the same figures (RTL: bench runs of the sign-off bench; netlist: ``make check-latency`` on run H and on run J, the release).
 
 Row writes and the clear sweep
 ------------------------------
