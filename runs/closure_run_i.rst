@@ -134,7 +134,16 @@ The hold path met the ECO's 5 ps repair margin on the ECO's own extraction befor
    ECO after, slow: setup WNS -19.8 ps TNS -48.6 ps, hold WNS 16.3 ps TNS 0.0 ps
    ECO after, fast: setup WNS 199.3 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -1.8 ps
 
-The route from the guides moves every path by a few ps, so a repair before it cannot aim at the last picoseconds. A second round on the routed result, with few changes and the routing of only the changed nets, is the fix that we expect to close the last hold path, and it has not been tried. The slew pin reads the same 320.8 ps with the flow's extraction and with sign-off's, at FF only (309.3 ps at SS). The ECO's extraction of the route before the repair read 289.9 ps at FF, above the 256 ps that the repair's 20% margin aims at, yet the repair left the net, and the route from the guides raised the slew to 320.8 ps. We have not found why the repair left it.
+The route from the guides moves every path by a few ps, so a repair before it cannot aim at the last picoseconds. A second round on the routed result, with few changes and the routing of only the changed nets, is the fix that we expect to close the last hold path, and it has not been tried. The slew pin reads the same 320.8 ps with the flow's extraction and with sign-off's, at FF only (309.3 ps at SS). The ECO's extraction of the route before the repair read 289.9 ps at FF, above the 256 ps that the repair's 20% margin aims at, yet the repair left the net, and the route from the guides raised the slew to 320.8 ps. A scratch session on run J's route repeated the repair with ``report_slews`` around it:
+
+.. code-block:: text
+
+   place8680/A ^ 211.66:289.90 v 206.83:287.65
+   place8681/Y ^ 12.12:71.96 v 11.41:45.76
+   [INFO RSZ-0034] Found 7 slew violations.
+   place8680/A ^ 211.66:289.90 v 206.83:287.65
+
+The driver's output is fast and the wire to this one load of 49 adds about 220 ps, which the repair does not take up. A repair of load-pin slew in the ECO (a buffer at the load or the driver's net split) is the next step, and it has not been tried.
 
 .. list-table:: Worst paths by class, run J (OpenSTA on the final database with sign-off's SPEF of that corner, functional SDC, one corner a session)
    :header-rows: 1

@@ -53,7 +53,7 @@ Closed:
 Open:
 
 - Hold -2.3 ps at FF on one register-to-register path in run J. The ECO repaired hold to a 5 ps margin and routing every wire again took 7.3 ps from this path. A 10 ps margin (run K, on run I's route) added 149 hold buffers instead of 53 and came out worse on the flow's extraction (setup -19.8 ps at SS, hold -1.8 ps at FF), so the margin stays at 5 ps. A second repair round after the route from the guides, on its own extraction, is the next step (`runs/closure_run_i.rst`).
-- Slew 320.8 ps at FF (320 ps limit) on `place8680/A`, a pin on a 49-load net behind a BUFx10. The ECO's own extraction read 289.9 ps there before its repair, above the 256 ps that the repair's 20% margin aims at, yet the repair left the net, and the route from the guides then raised it to 320.8 ps. Why the repair left it is not found.
+- Slew 320.8 ps at FF (320 ps limit) on `place8680/A`, a pin on a 49-load net behind a BUFx10. The ECO's own extraction read 289.9 ps there before its repair, above the 256 ps that the repair's 20% margin aims at, while the driver's own output (`place8681/Y`) read 72 ps. A scratch session that repeated the repair left the net as the ECO did, so the repair judges the driver and not the wire to this one load, which adds about 220 ps. The route from the guides then raised it to 320.8 ps. A repair of load-pin slew in the ECO is the next step.
 - The timing models: the view check fails (958 of 1,092 port checks differ by more than 5 ps, the model optimistic). The causes are recorded (clock-to-output arcs carry the latest path only, the model has no derates, the data ports' driving cells are counted into the input arcs, and the model is written with an ideal clock edge); none is fixed.
 
 ## Release 1.0
