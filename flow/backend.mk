@@ -56,10 +56,12 @@ $(BACKEND_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory route
 
 # The route is extracted in a session of its own; the repair then starts from the filled route and
-# replaces 5_route. The stamp says that it ran.
+# replaces 5_route, and a touch-up round repairs what the new route moved, routing only the nets it
+# changes. The stamp says that it ran.
 eco: | $(BACKEND_RESULTS)/5_route.odb
 	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_eco_touchup
 	touch $(BACKEND_RESULTS)/5_4_eco.done
 
 $(BACKEND_RESULTS)/5_4_eco.done:

@@ -10,26 +10,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
-proc report_eco {when} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "ECO %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
+source flow/eco_common.tcl
+source flow/eco_slew.tcl
 report_eco before
 
 # PLACEMENT BEFORE THE EDIT
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot]
 
 # REPAIR
-# Cells that the repair left alone are locked while new and resized cells are legalized, so only
-# those move.
 remove_fillers
 global_route -start_incremental
 
@@ -85,94 +74,30 @@ puts "ECO CLOCK SLEW $slew_swaps drivers resized"
 # and the mean arrival", run E).
 # Slew and capacitance with 20% margin: the routed wires that the sign-off extraction reads come out
 # longer than this extraction's on a few nets (run H: 9 pins over at SS after a repair without margin).
+# Load pins first: the threshold is the library's slew limit (320 ps) less the flow's slew margin.
+set load_slew_threshold [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+split_slow_loads $load_slew_threshold BUFx6f_ASAP7_75t_L eco_slew
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net on a new, resized or moved cell is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+eco_legalize $before
+set touched [eco_touched_nets $before]
 puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
 
 # ROUTING AND FILL
 # With nothing changed, the routed wires stay as they are. Otherwise every signal wire is destroyed and
 # detailed routing starts again from the guides, which the incremental global route has brought up to
-# date. Routing only the changed nets among the kept wires stopped three times on DRT-1231, on the SE pin
-# of a counter snapshot flop whose net the repair had not touched (run H). The session's pin access found
-# an access point for every pin, the same one for that pin as the first route. The router raises the
-# error for a worker that takes in a pin because a kept wire of its net touches the pin, and finds none
-# of the pin's access points inside its box. A route from the guides takes in pins by their access points
-# only. Destroying one stopped net's wires let the router go on, and stays as a guard.
+# date: routing only the changed nets among the kept wires stopped three times on DRT-1231 in run H (see
+# eco_detailed_route), and a route from the guides takes in pins by their access points only.
 if {[dict size $touched]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      break
-    }
-    # The error carries only its id; the pin is named in the stage's log, which the flow writes as it runs.
-    set log_text ""
-    catch {
-      set log_file [open $::env(LOG_DIR)/5_4_eco.log]
-      set log_text [read $log_file]
-      close $log_file
-    }
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
-    if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
-      error $message
-    }
-    set pin_name [lindex $found end]
-    # (the log gives the database's own name, brackets escaped as findInst wants them)
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "ECO DRT-1231 on $pin_name: net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_detailed_route 5_4_eco
 } else {
   puts "ECO nothing changed, routing kept"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# TIMING AFTER THE EDIT
-# Extraction comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
-report_eco after
+eco_finish 5_4_eco after
