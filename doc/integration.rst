@@ -122,6 +122,8 @@ Timing models
 
 The Liberty models were written by OpenSTA from the final database with the hand-off SDC, the clocks propagated and the source latency set to zero. The block's own clock insertion is inside every arc. Setup and hold at the inputs and clock-to-output at the outputs are measured from the clock pin, and each clock pin carries its tree as a minimum and maximum clock tree path.
 
+The views flow writes two models for each corner. The late model (``mvpn_disp_ss.lib`` and so on) has the latest path in each clock-to-output arc, the early model (``mvpn_disp_ss_early.lib`` and so on) the earliest, and both have the same setup and hold arcs. A top reads the late model for maximum delays and the early one for minimum delays, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. The arcs are scalars, written for 29 ps of slew on the clock pins and 20 ps on the data inputs at SS (21 and 13 ps at TT, 16 and 10 ps at FF). The views of release 1.0 were written before these changes and have the late model only, with no pin slews and no derates in the setup and hold arcs.
+
 .. list-table:: Clock tree path of the Liberty models, rising edge, in ps (run J views)
    :header-rows: 1
 
@@ -147,10 +149,12 @@ The Liberty models were written by OpenSTA from the final database with the hand
      - 97.0
      - 116.0
 
+With the pin slews of the current views flow these paths are 10.4 to 10.8 ps longer at SS, 6.2 to 7.2 ps at TT and 3.7 to 4.7 ps at FF (run J's database, views rewritten by the changed views flow).
+
 The models leave out:
 
 - The source latency, which belongs to the chip.
-- The SDC's clock uncertainty and timing derates, which the chip applies itself. In a trial on run H at SS, models written with the uncertainty at zero, without derates, and with a late derate of 1.5 came out identical to the hand-off model.
+- The SDC's clock uncertainty, and the derates of the clock-to-output arcs, which the chip applies itself. The setup and hold arcs do carry the block's derates, because a top can't derate a check arc as the block's paths are derated.
 - The reset gates. No arc runs from ``rst_n`` or ``mgmt_rst_n`` to ``hdr_ready``, ``rep_valid`` or ``reg_ack``, and each reset has only a setup check to its clock.
 - The shift mode. The models describe the functional mode, and ``scan_en`` has no arc.
 - Slew and capacitance limits at the pins, and internal power (only leakage is given).
@@ -439,10 +443,10 @@ Views
      - copy of the final netlist
    * - Constraints
      - ``mvpn_disp.sdc``
-     - the functional SDC resolved on the layout, ``scan_en`` held at 0, no driving cell on the clock pins (a model would count that cell into every arc)
+     - the functional SDC resolved on the layout, ``scan_en`` held at 0, no driving cells (a model would count them into its arcs)
    * - Timing models
-     - ``mvpn_disp_ss.lib``, ``mvpn_disp_tt.lib``, ``mvpn_disp_ff.lib``
-     - OpenSTA, one session a corner
+     - ``mvpn_disp_ss.lib``, ``mvpn_disp_tt.lib``, ``mvpn_disp_ff.lib`` (late), ``mvpn_disp_ss_early.lib``, ``mvpn_disp_tt_early.lib``, ``mvpn_disp_ff_early.lib`` (early)
+     - OpenSTA, one session a corner, setup and hold taken again from the derated block (see Timing models)
    * - Parasitics
      - ``mvpn_disp_ss.spef``, ``mvpn_disp_tt.spef``, ``mvpn_disp_ff.spef``
      - OpenRCX, one session a corner
@@ -478,4 +482,4 @@ Run J went through the ECO stage, and whole sign-off run 4 on it fails on the tw
 Views at a top
 --------------
 
-The comparison of these views at a top is recorded in the run record of the view check.
+The comparison of these views at a top is recorded in the run record of the view check. On run J's database, views rewritten by the changed views flow, the models agree with flat timing within 5 ps at every link port at FF and within 7.1 ps at SS. The SS excess comes from the clock pin's 14.69 fF, which the model lumps at the pin, so a top's SS slack on the link ports from the models can be up to 7.1 ps optimistic.

@@ -9,40 +9,31 @@ foreach corner $::env(CORNERS) {
 }
 
 # HAND-OFF SDC
-# The committed functional SDC as this layout resolves it, without the driving cell on the clock ports.
-# A timing model counts that cell into every arc, so the top would read hold some 25 ps too good.
+# The committed functional SDC as this layout resolves it, without any driving cell. A timing model
+# counts the cell into every arc of its port, on a clock port some 25 ps, so the top would read hold
+# too good. The model session sets the pins' slews instead.
 # The flow leaves scan_en free, the hand-off holds it low as the functional mode does.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 source constraints/mvpn_disp_func.sdc
 set resolved $::env(VIEWS_DIR)/mvpn_disp_resolved.sdc
 write_sdc -no_timestamp $resolved
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
 set input [open $resolved]
 set output [open $::env(VIEWS_DIR)/mvpn_disp.sdc w]
 puts $output "# Written by flow/views_abstract.tcl from constraints/mvpn_disp_func.sdc and the final layout."
 set dropped 0
 foreach line [split [read $input] \n] {
   if {[string match "set_driving_cell*" $line]} {
-    set port ""
-    regexp {get_ports \{?([^\}\] ]+)} $line -> port
-    if {$port in $clock_ports} {
-      incr dropped
-      continue
-    }
+    incr dropped
+    continue
   }
   puts $output $line
 }
 close $input
 close $output
 file delete $resolved
-if {$dropped != [llength $clock_ports]} {
-  utl::error FLW 930 "Found the driving cell on $dropped of [llength $clock_ports] clock ports."
+if {$dropped != [llength [all_inputs]]} {
+  utl::error FLW 930 "Found a driving cell on $dropped of [llength [all_inputs]] inputs."
 }
 
 # ABSTRACT

@@ -2,22 +2,176 @@
 # Each corner is written in a session of its own: with several loaded, the fast model takes the slow
 # clock-to-output.
 set corner $::env(VIEW_CORNER)
+set suffix [string tolower $corner]
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 source $::env(PLATFORM_TCL)
 foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(VIEWS_DIR)/mvpn_disp.sdc
+set sdc $::env(VIEWS_DIR)/mvpn_disp.sdc
+read_sdc $sdc
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEWS_DIR)/mvpn_disp_[string tolower $corner].spef
-read_spef $::env(VIEWS_DIR)/mvpn_disp_[string tolower $corner].spef
+write_spef $::env(VIEWS_DIR)/mvpn_disp_$suffix.spef
+read_spef $::env(VIEWS_DIR)/mvpn_disp_$suffix.spef
+
+# PIN SLEWS
+# Every arc is a scalar, so the model is written for the slews that the view check's top delivers at
+# the pins (clock and data, ps).
+lassign [dict get {SS {29 20} TT {21 13} FF {16 10}} $corner] clock_slew data_slew
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_ports [get_full_name $source]]
+  }
+}
+set data_inputs [all_inputs -no_clocks]
+set_input_transition $clock_slew $clock_ports
+set_input_transition $data_slew $data_inputs
 
 # TIMING MODEL
-# The model carries no source latency, which is the top's.
+# The model carries no source latency, which is the top's. It is written before the first timing
+# update, because after one it keeps the delays of the port loads that it sets aside (28 ps on
+# rep_data at SS).
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mvpn_disp_[string tolower $corner] $::env(VIEWS_DIR)/mvpn_disp_[string tolower $corner].lib
+set written $::env(VIEWS_DIR)/mvpn_disp_${suffix}_written.lib
+write_timing_model -library_name mvpn_disp_$suffix $written
+
+# EARLY CLOCK TO OUTPUT
+# The writer gives each output its latest arrival only, which a top would also use for hold. The early
+# model moves each clock-to-output table by the earliest arrival less the latest, both without derates,
+# because the top derates these arcs itself.
+set derates {}
+set channel [open $sdc]
+foreach line [split [read $channel] \n] {
+  if {[string match set_timing_derate* $line]} {
+    lappend derates $line
+  }
+}
+close $channel
+unset_timing_derate
+report_worst_slack -max
+set shifts {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  foreach edge {rise fall} {
+    set late [get_property $driver arrival_max_$edge]
+    set early [get_property $driver arrival_min_$edge]
+    if {abs($late) < 1e6 && abs($early) < 1e6} {
+      dict set shifts $name,$edge [expr {$early - $late}]
+    }
+  }
+}
+# Changing the derates after a path search crashes OpenSTA, so they return before the search below.
+foreach line $derates {
+  eval $line
+}
+
+# DERATED CHECKS
+# The writer also leaves the derates out of the setup and hold arcs, and a top can't add them. Each
+# arc is taken again from the derated block: with the input launched at the ideal edge of the capture
+# clock and no uncertainty, the setup margin is the period less the slack and the hold margin is minus
+# the slack. Ports that start an exception keep the written arcs, because the margin would then not
+# follow from the slack.
+set channel [open $sdc]
+set text [string map {"\\\n" " "} [read $channel]]
+close $channel
+set excepted {}
+foreach line [split $text \n] {
+  if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) .*?-from (.*)$} $line -> kind from]} {
+    continue
+  }
+  regsub { -(to|through) .*$} $from "" from
+  foreach {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+    lappend excepted $name
+  }
+}
+set_clock_uncertainty 0 [all_clocks]
+set checks {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+  # An input delay set right after its removal, with no timing update between, crashes OpenSTA.
+  unset_input_delay $data_inputs
+  report_worst_slack -max
+  set_input_delay 0 -clock $clock $data_inputs
+  report_worst_slack -max
+  set period [get_property $clock period]
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    if {$name in $excepted} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach {type delay} {setup_rising max hold_rising min} {
+        foreach path [find_timing_paths -${edge}_from $port -path_delay $delay] {
+          if {[get_name [get_property $path endpoint_clock]] ne $clock_name} {
+            continue
+          }
+          set slack [get_property $path slack]
+          set margin [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
+          set key $name,$clock_pin,$type,$edge
+          if {![dict exists $checks $key] || $margin > [dict get $checks $key]} {
+            dict set checks $key $margin
+          }
+        }
+      }
+    }
+  }
+}
+
+# WRITE MODELS
+proc rewrite_model {source target library checks shifts} {
+  set input [open $source]
+  set output [open $target w]
+  set count 0
+  set pin ""
+  set related ""
+  set type ""
+  set group ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^library \(([^\)]+)\)} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> group]} {
+    } elseif {[regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+      set edge [expr {$group in {rise_constraint cell_rise} ? "rise" : "fall"}]
+      if {[dict exists $checks $pin,$related,$type,$edge]} {
+        set line [format {%svalues("%.5f");} $indent [dict get $checks $pin,$related,$type,$edge]]
+        incr count
+      } elseif {$type eq "rising_edge" && $group in {cell_rise cell_fall} && [dict exists $shifts $pin,$edge]} {
+        set moved {}
+        foreach value [split $values ,] {
+          lappend moved [format %.5f [expr {[string trim $value] + [dict get $shifts $pin,$edge]}]]
+        }
+        set line "${indent}values(\"[join $moved ,]\");"
+        incr count
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $count
+}
+
+set late [rewrite_model $written $::env(VIEWS_DIR)/mvpn_disp_$suffix.lib mvpn_disp_$suffix $checks {}]
+set early [rewrite_model $written $::env(VIEWS_DIR)/mvpn_disp_${suffix}_early.lib mvpn_disp_${suffix}_early \
+  $checks $shifts]
+file delete $written
+puts "Models of $corner: $late setup and hold values derated, [expr {$early - $late}] clock-to-output tables moved early."
+if {$late == 0 || $early == $late} {
+  utl::error FLW 931 "The $corner models were not rewritten."
+}

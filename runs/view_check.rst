@@ -1,7 +1,9 @@
-View check: run H's hand-off views in a top
-============================================
+View check: the hand-off views in a top
+=======================================
 
-We placed the views of run H (``make views``) in a small top as the pipeline owner would, and timed the two links at SS and FF twice: once with the block's Liberty model of the corner, once flat with the block's final netlist and its SPEF of the corner. ``make view-check`` rebuilds the top from the views in ``$(VIEWS)`` in ``build/viewtop`` and compares every port of the two links. On run H's views it fails: 961 of 1,092 port checks differ by more than 5 ps. The causes lie in the model, not in the top, and are listed below with the runs that show them.
+We placed the views of run H (``make views``) in a small top as the pipeline owner would, and timed the two links at SS and FF twice: once with the block's Liberty models of the corner, once flat with the block's final netlist and its SPEF of the corner. ``make view-check`` rebuilds the top from the views in ``$(VIEWS)`` in ``build/viewtop`` and compares every port of the two links. On run H's views it failed: 961 of 1,092 port checks differed by more than 5 ps. The causes lay in the model, not in the top, and are listed below with the runs that show them.
+
+We then changed the views flow at those causes. On run J's database, views rewritten by the changed views flow, the check passes at FF and still fails at SS, where 162 of the 1,092 port checks differ by more than 5 ps, by 7.1 ps at most. What remains comes from the clock pin's capacitance, which a Liberty pin can only hold as one lumped value.
 
 The top
 -------
@@ -56,8 +58,8 @@ The specification (Timing budgets) leaves 355 ps outside the west edge for the h
 
 In the final top ``hdr_valid`` takes 349.1 ps, the header data bits 325.1 to 355.0 ps, ``hdr_ready`` 354.0 ps, ``rep_valid`` 441.2 ps, the replication data bits 406.7 to 453.4 ps and ``rep_ready`` 450.2 ps. The spread within a bus comes from the leaves' skew and from rise against fall.
 
-Results
--------
+Results on run H's views
+------------------------
 
 Slack is in ps. The difference is flat minus model, so a negative one means that the model is optimistic. "diff" compares the worst ports of the two views, "largest" is the largest difference at any one port. The header link has 143 timed ports (``hdr_valid``, ``hdr_ready`` and the 141 header bits that the block reads). The other 115 bits have no path in either view.
 
@@ -148,7 +150,7 @@ With both corrections every setup check and every input's hold lies within 7.3 p
 
    ``hdr_ready`` is the same the other way round: its arc (630 ps at SS) comes from the reset gate, and its shortest path is the functional ``u_hdr_ingress.ready`` register. On ``rep_data``, whose every path runs through one register, the latest and earliest arrivals at the pin still differ by 14 to 19 ps at SS (26 to 31 ps once causes 2 to 4 are corrected), from rise against fall at the register and from the early and late slews along the block's clock path.
 2. **No derates in the setup and hold arcs.** ``write_timing_model`` sets the SDC's derating factors aside while it builds the arcs (OpenSTA's model writer swaps them out and back), so a setup or hold arc holds the nominal data and clock paths inside the block. The flat view derates both, 5% each way. Port by port, from the matched model to both, that costs the header inputs 20.5 to 34.0 ps of setup and 21.9 to 29.3 ps of hold at SS, and 12 to 23 ps at FF. The clock-to-output arcs are derated at the top like any cell, so the outputs' setup loses little.
-3. **Data ports' driving cell in the input arcs.** The hand-off SDC drops the driving cell on the clock ports only. The 313 on the other inputs (BUFx2, zero input slew) stay, and their delay into the port is counted into every setup and hold arc. Written without them, the SS model's ``hdr_valid`` setup arc is 7.3 ps smaller and its hold arc 6.4 ps larger, and ``rep_ready``'s 25.7 and 25.1 ps.
+3. **Data ports' driving cell in the input arcs.** Run H's hand-off SDC dropped the driving cell on the clock ports only. The 313 on the other inputs (BUFx2, zero input slew) stayed, and their delay into the port was counted into every setup and hold arc. Written without them, the SS model's ``hdr_valid`` setup arc is 7.3 ps smaller and its hold arc 6.4 ps larger, and ``rep_ready``'s 25.7 and 25.1 ps.
 4. **Ideal clock edge.** The model is written with no slew at ``clk``. Our tree delivers 29 ps at SS, which makes the block's first clock buffers about 10 ps slower: written with that slew, every link arc of the SS model moves by 10.4 to 10.5 ps (setup arcs smaller, hold and clock-to-output larger). A scalar arc can't follow the slew that a top delivers.
 
 The data slew at the pins counts as well: written with 55 ps on the data ports (an earlier trial top's slew) against none, the input arcs moved by 12 to 19 ps. Causes 2 to 4 add for some ports and cancel for others, which is why removing one alone can widen a difference.
@@ -156,26 +158,150 @@ The data slew at the pins counts as well: written with 55 ps on the data ports (
 Traps from the closing guide
 ----------------------------
 
-- Clock port driving cell: none of the hand-off SDC's ``set_driving_cell`` lines names ``clk`` or ``mgmt_clk``. Writing the SS model with BUFx2 on the clock ports moves every link arc by 75.8 ps (71.2 ps for setup), so the views flow's fix is in place and matters.
+- Clock port driving cell: none of run H's hand-off ``set_driving_cell`` lines named ``clk`` or ``mgmt_clk``. Writing the SS model with BUFx2 on the clock ports moves every link arc by 75.8 ps (71.2 ps for setup), so the views flow's fix was in place and mattered. The hand-off SDC now has no driving cell at all.
 - Corner mix-up: the SS and FF models written in single-corner ``sta`` sessions equal the delivered ones. The FF model's clock-to-output for ``rep_data[0]`` is 254.7 ps against 451.2 ps at SS.
 - Latency: the model carries no source latency and the top adds none. The views give no figure for the mean arrival from which the port budgets count. The model's clock tree path arcs span 173.1 to 380.4 ps at SS. Their midpoint (276.8 ps) lies 52 ps before the reference register's arrival in the block alone with an ideal clock edge (329 ps, or 345.8 ps late with the derate), so a top balanced to the model alone would clock its registers 50 to 70 ps early. We took the mean from the block's netlist instead (``scripts/view_top/block_latency.tcl``).
 
-Faults in the views
--------------------
+Changes to the views flow
+-------------------------
 
-For the views flow, not fixed here:
+The views flow now removes all four causes. The abstract session and each model session changed as follows:
 
-- The setup and hold arcs carry no derate (cause 2). They would need the derated margins of the block's own timing, which ``write_timing_model`` does not write.
-- Every clock-to-output arc is the latest path (cause 1). Hold at the top needs the earliest, from a hold model or flat timing. ``rep_valid``'s hold at SS is 111 ps optimistic.
-- The data ports' driving cells are counted into the input arcs (cause 3), and the clock is taken as an ideal edge (cause 4). Writing the model without any ``set_driving_cell`` and with the clock and data slews that the top will deliver removed both in our runs.
-- ``hdr_ready``'s clock-to-output arc is its reset gate path, which the block's constraints bound by ``set_max_delay -ignore_clock_latency 862`` and not by a clock check. The model can't carry that exception, so a top times ``hdr_ready``'s setup against the gate: 110.5 ps of slack at SS in the flat view, against 170.8 ps for the functional register. Both views agree here, so the check does not flag it.
+- *Driving cells* (cause 3). The hand-off SDC has no ``set_driving_cell`` at all. The abstract session drops the 315 lines that the layout resolves, one for each input, and stops when an input has none.
+- *Pin slews* (cause 4). Each model session sets the slews of the table below on both clock pins and on every data input before it writes the model. The arcs stay scalar, so the models hold for a top that delivers about these slews.
+- *Derated setup and hold* (cause 2). ``write_timing_model`` still writes the model first. The session then takes every setup and hold value again from the derated block. Each data input is launched at the ideal edge of the capture clock with no uncertainty, so the setup margin is the period less the worst setup slack and the hold margin is minus the worst hold slack. Without derates this search gives the written arcs to within 0.001 ps (SS, ``hdr_valid``, ``hdr_data[77]``, ``rep_ready`` and ``scan_in[0]``, a scratch session). With them the header inputs' arcs grow by 21.5 to 33.0 ps at SS and 12.8 to 22.0 ps at FF. ``rst_n`` and ``mgmt_rst_n`` start exceptions of the block's constraints and keep the written arcs.
+- *Early model* (cause 1). A second model of each corner, ``mvpn_disp_ss_early.lib`` and so on, moves every clock-to-output table by the earliest arrival at the port's driver less the latest, both without derates. The late model keeps the written tables, and both carry the same setup and hold arcs. A top reads the late model for maximum delays and the early one for minimum delays (``read_liberty -max`` and ``-min``), as ``scripts/view_top/timing.tcl`` now does.
+
+.. list-table:: Slews set at the pins when the models are written, and those of our top's model view on run J's delivered views (ps, rise and fall)
+   :header-rows: 1
+
+   * - Corner
+     - Clock pins
+     - Data inputs
+     - Top, ``clk``
+     - Top, link inputs
+   * - SS
+     - 29
+     - 20
+     - 25.5 to 29.6
+     - 13.5 to 29.2
+   * - TT
+     - 21
+     - 13
+     - 19.1 to 21.2
+     - 8.9 to 19.1
+   * - FF
+     - 16
+     - 10
+     - 16.1 to 17.2
+     - 6.6 to 14.0
+
+The data figures are those of ``hdr_valid``, and the clock figures lie within the top's range at the pin. The early tables lie below the late ones by 149.3 to 149.6 ps for ``hdr_ready``, 88.3 to 89.1 ps for ``rep_valid`` and 19.7 to 24.1 ps for ``rep_data`` at SS, and by 69.5 to 70.8, 49.8 to 50.3 and 11.5 to 13.6 ps at FF. At SS and FF the late models' clock-to-output tables equal those of a fresh ``write_timing_model`` with the same slews in every value.
+
+Results on run J's database, views rewritten by the changed views flow
+-----------------------------------------------------------------------
+
+``make views`` on a copy of run J's final database took 3 min 37 s with three threads, and ``make view-check`` on its views 1 min 41 s. The top came out as before (``clock balance: 8 delay buffers, registers 1.3 ps after the block's mean, west 9.1 ps after east``).
+
+.. code-block:: text
+
+   corner link         check ports    model     flat    diff  largest
+   SS     header       setup   143     56.9     51.6    -5.3     +6.1
+   SS     header       hold    143    344.4    347.8    +3.4     -6.2
+   SS     replication  setup   130     23.0     27.7    +4.7     -7.1
+   SS     replication  hold    130    383.0    377.3    -5.7     -6.3
+   FF     header       setup   143    381.1    379.2    -1.9     -1.9
+   FF     header       hold    143    153.1    154.0    +0.9     -2.2
+   FF     replication  setup   130    414.0    411.7    -2.2     -2.2
+   FF     replication  hold    130    161.9    159.7    -2.1     -2.5
+   VIEW CHECK: FAIL 162 failures in 1092 port checks at a limit of 5 ps
+
+The table below sets these against run J's delivered views, checked again on the same top by the former check, which reads one model a corner. The former flow wrote them again from the copy of the database, with the same models. The figures are flat minus model in ps, as a range over the ports of a class.
+
+.. list-table:: Flat minus model, run J's delivered views against the rewritten ones
+   :header-rows: 1
+
+   * - Ports
+     - SS delivered
+     - SS rewritten
+     - FF delivered
+     - FF rewritten
+   * - header inputs, setup
+     - -7.8 to -21.1
+     - -3.9 to -5.6
+     - -7.5 to -13.1
+     - -1.2 to -1.9
+   * - header inputs, hold
+     - -28.7 to -37.9
+     - +3.2 to +4.7
+     - -15.7 to -20.2
+     - +0.8 to +1.4
+   * - ``hdr_valid``, setup / hold
+     - -21.9 / -35.8
+     - -5.3 / +4.1
+     - -17.0 / -20.2
+     - -1.9 / +1.3
+   * - ``hdr_ready``, setup / hold
+     - -4.8 / -138.5
+     - +6.1 / -6.2
+     - -2.1 / -64.7
+     - +1.8 / -2.2
+   * - ``rep_ready``, setup / hold
+     - -3.2 / -44.7
+     - -7.1 / +6.1
+     - -6.8 / -21.6
+     - -2.2 / +1.9
+   * - ``rep_data``, setup
+     - -5.0 to -7.6
+     - +3.3 to +5.9
+     - -1.7 to -4.0
+     - -0.1 to +2.2
+   * - ``rep_data``, hold
+     - -13.3 to -18.4
+     - -4.1 to -6.3
+     - -8.1 to -11.2
+     - -0.5 to -2.5
+   * - ``rep_valid``, setup / hold
+     - -6.2 / -80.0
+     - +4.7 / -5.3
+     - -2.3 / -45.8
+     - +1.6 / -1.9
+   * - Port checks over 5 ps
+     - 542
+     - 162
+     - 416
+     - 0
+
+Every failure is at SS. They are 107 ``rep_data`` hold checks, 42 ``rep_data`` setup checks, 7 header data setup checks, both checks of ``hdr_ready`` and of ``rep_ready``, ``hdr_valid``'s setup and ``rep_valid``'s hold. The differences follow one pattern. The inputs' setup and the outputs' hold are optimistic in the model, the inputs' hold and the outputs' setup pessimistic, each by 3 to 7 ps, as if the block's registers were clocked about 5 ps later in the model view than flat. Both views share the top's clock tree down to the branch buffer above the block's clock pin. From there, at SS:
+
+.. code-block:: text
+
+   rising clock, latest arrival (ps)                     model view   flat
+   clock_block/Y (BUFx12f, top)                              223.87   219.73
+   u_disp/clk (model pin)                                    227.10
+   u_disp/clkbuf_regs_0_clk/A                                         233.77
+   u_disp/u_rep_egress.rep_data[0]$_DFFE_PP_/CLK             572.20   567.19
+
+The model view's register figure adds 345.10 ps, the register's clock arrival in the block alone with 29 ps at the pin, derated. The branch buffer accounts for 4.1 of the 5.0 ps. In the model view it drives the clock pin's 14.69 fF as one capacitance at the end of the top's wire. Flat it drives the same capacitance spread along the block's wire from the pin to its first clock buffer, whose resistance shields part of it from the driver. A Liberty pin has a single capacitance, so the models can't carry this.
+
+A scratch copy of the rewritten models with the clock pin's capacitance set to 8 fF passed at both corners, the largest difference 2.5 ps at SS and 3.0 ps at FF. We did not adopt it, because the value was found by trial on this top and depends on the top's driver. The error would shrink with the wire between the block's clock pin and its first clock buffer, which the views flow can't change.
+
+We also timed the top at TT by hand with the same scripts (not part of the check): all 546 TT port checks lie within 5 ps, the largest difference -4.2 ps (``rep_ready`` setup).
+
+What the views still miss
+-------------------------
+
+- The clock pin's capacitance is lumped (above), which leaves the SS clock about 5 ps late in a model view.
+- The arcs are scalars written for our top's slews. A top with other slews moves them. At SS the link arcs moved by 10.4 to 10.5 ps between an ideal clock edge and 29 ps.
+- ``hdr_ready``'s clock-to-output arc is its reset gate path, which the block's constraints bound by ``set_max_delay -ignore_clock_latency 862`` and not by a clock check. The model can't carry that exception, so a top times ``hdr_ready``'s setup against the gate: 110.5 ps of slack at SS in the flat view of run H, against 170.8 ps for the functional register. Both views agree here, so the check does not flag it.
+- The resets keep the writer's setup arcs, which credit a reset with the block's clock latency while its exception leaves the latency out. The top does not time them.
 
 The check
 ---------
 
-``make view-check`` (``scripts/view_check.mk``) checks that the tools and the seven views exist, synthesizes the top, measures the block's mean clock arrival, lays the top out, runs the four timing sessions in ``sta`` (model and flat, SS and FF, one corner a session, three threads), and compares them with ``scripts/view_top/compare.py``. Each session writes one line for each link port (setup and hold slack of the worst path through the top's own cell on the port's net, and in the flat view the outside time) and ends with ``end``. The comparison fails when a port's setup or hold differs by more than 5 ps, when a port is timed in one view only, when a link has no timed port, or when a report is missing, cut short or has a line that it does not parse. A step that stops, crashes or runs past 900 s fails the target.
+``make view-check`` (``scripts/view_check.mk``) checks that the tools and the nine views exist, synthesizes the top, measures the block's mean clock arrival, lays the top out, runs the four timing sessions in ``sta`` (model and flat, SS and FF, one corner a session, three threads), and compares them with ``scripts/view_top/compare.py``. Each session writes one line for each link port (setup and hold slack of the worst path through the top's own cell on the port's net, and in the flat view the outside time) and ends with ``end``. The comparison fails when a port's setup or hold differs by more than 5 ps, when a port is timed in one view only, when a link has no timed port, or when a report is missing, cut short or has a line that it does not parse. A step that stops, crashes or runs past 900 s fails the target. The model view reads the late model of its corner with ``read_liberty -max`` and the early one with ``-min``.
 
-Four runs of the final scripts took 2 min 7 s to 2 min 37 s each, the last on run H's views 2 min 37 s, while other work kept the machine's load near its 15 cores.
+Four runs of the first scripts took 2 min 7 s to 2 min 37 s each, the last on run H's views 2 min 37 s, while other work kept the machine's load near its 15 cores. On run J's rewritten views the check took 1 min 41 s.
 
 .. list-table:: Seen to fail
    :header-rows: 1
@@ -192,24 +318,34 @@ Four runs of the final scripts took 2 min 7 s to 2 min 37 s each, the last on ru
      - ``unparsed line: port hdr_data[3] 12.5``
    * - every slack set to none
      - ``no port timed in both views`` for every link
+   * - rewritten views without ``mvpn_disp_ss_early.lib``
+     - ``VIEW CHECK: FAIL no .../mvpn_disp_ss_early.lib`` before any tool ran
+   * - the late models given as the early ones
+     - SS differences up to -148.3 ps (``hdr_ready`` hold) and -89.9 ps (``rep_valid`` hold), FF up to -68.2 ps, ``VIEW CHECK: FAIL 313 failures in 1092 port checks at a limit of 5 ps``
+   * - the FF model session (``views_model.tcl``) with a hand-off SDC in which every data input starts an exception
+     - ``Models of FF: 0 setup and hold values derated, 342 clock-to-output tables moved early.``, then ``[ERROR FLW-0931] The FF models were not rewritten.``, and the target stopped
+   * - the abstract session (``views_abstract.tcl``) run beside a copy of the functional SDC that drives ``hdr_valid`` alone
+     - ``[ERROR FLW-0930] Found a driving cell on 1 of 315 inputs.``, and the target stopped
 
-The bad views were made under ``build/viewtop`` from the real ones. Reports that agree (a flat report given as both views) pass with ``VIEW CHECK: PASS 1092 port checks within 5 ps``. The check has not passed on any real views.
+The bad views were made beside the real ones, the first five rows from run H's and the next two from run J's rewritten views. The last two ran the flow's own scripts on run J's database with the bad file in a scratch folder. Reports that agree (a flat report given as both views) pass with ``VIEW CHECK: PASS 1092 port checks within 5 ps``. The check has not passed on any real views.
 
 OpenSTA traps met on the way:
 
 - The pin property ``slack_min`` read 95 ps off the worst hold path through a pin in the flat view, so the slacks come from ``find_timing_paths``.
 - Asking for a pin's arrival before the first timing update crashes ``sta``.
 - Each ``find_timing_paths`` frees the paths of the one before, so a path's figures are read at once.
+- ``write_timing_model`` after a timing update keeps the delays of the port loads that it sets aside. Written after one ``report_worst_slack``, ``rep_data[0]``'s clock-to-output at SS came out 28.0 ps longer (483.2 against 455.2 ps at the smallest load), the delay of the hand-off SDC's 10 fF load. The views flow writes the model before any update.
+- ``set_input_delay`` right after ``unset_input_delay``, with no timing update between them, crashes ``sta``. So does a change of the derates after path searches in a session that has written a model, so the model session measures the early arrivals before its searches.
 
 Not run
 -------
 
-- The TT model was not timed.
+- The TT models are not timed by the check. The TT pair above was run by hand once.
 - The top was not routed in detail or extracted in the check, and has no power grid, DRC, LVS or sign-off run. Its hold was not repaired, and the links' hold slack is at least 150 ps at FF in the flat view.
-- The cause runs (models written in ``sta``, derates removed) were scratch runs outside the check and are not kept. Their figures are in the table above. No run corrected cause 1.
-- The views flow was not changed, so ``make view-check`` fails on run H's views until it is.
+- The cause runs on run H (models written in ``sta``, derates removed) were scratch runs outside the check and are not kept. Their figures are in the table above. The search that reproduces the written arcs without derates, the fresh models compared with the late ones, the arrivals along the clock and the 8 fF clock pin were scratch runs on run J's database and views.
+- The changed views flow ran on a copy of run J's final database only, not in a fresh clone. The views delivered with release 1.0 were written by the former flow and still fail as below.
 
 Run I and run J
 ---------------
 
-``make view-check`` on the views of run I and of run J (release 1.0), built by ``make`` after ``make signoff`` in each fresh clone, fails in the same way: 958 of 1,092 port checks differ by more than 5 ps, the model optimistic in each. The views flow is unchanged since run H, so the causes above stand.
+``make view-check`` on the views of run I and of run J (release 1.0), built by ``make`` after ``make signoff`` in each fresh clone, fails in the same way: 958 of 1,092 port checks differ by more than 5 ps, the model optimistic in each. Those views were written by the flow of run H, so the causes above stand for them. Run J's views checked again in the session of the rewritten views gave the same 958 failures, with the former check. The check as it now stands stops on those views before any tool runs, because they have no early models.

@@ -8,8 +8,8 @@ VIEW_SECONDS ?= 900
 VIEW_LAYOUT = HEADER_REACH=152 HEADER_READY_REACH=236 REPLICATION_REACH=278 REPLICATION_READY_REACH=205 \
   REPEATER_PITCH=50
 
-VIEW_FILES = mvpn_disp.lef mvpn_disp.v mvpn_disp.sdc mvpn_disp_ss.lib mvpn_disp_ff.lib mvpn_disp_ss.spef \
-  mvpn_disp_ff.spef
+VIEW_FILES = mvpn_disp.lef mvpn_disp.v mvpn_disp.sdc mvpn_disp_ss.lib mvpn_disp_ss_early.lib mvpn_disp_ff.lib \
+  mvpn_disp_ff_early.lib mvpn_disp_ss.spef mvpn_disp_ff.spef
 VIEW_ENV = VIEWS=$(VIEWS) WORK=$(VIEW_WORK)
 VIEW_STA = timeout $(VIEW_SECONDS) sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_OPENROAD = timeout $(VIEW_SECONDS) openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit

@@ -15,7 +15,9 @@ foreach vt {R L SL} {
 
 # NETLISTS
 if {$view eq "model"} {
-  read_liberty $views/mvpn_disp_$suffix.lib
+  # The late model's clock-to-output arcs are the latest paths, the early model's the earliest.
+  read_liberty -max $views/mvpn_disp_$suffix.lib
+  read_liberty -min $views/mvpn_disp_${suffix}_early.lib
 } else {
   foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$macro.lib
