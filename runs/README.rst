@@ -157,5 +157,23 @@ Runs
      - not rerun
      - 0 router violations
      - not read
+   * - Run L, release 1.1: load-pin slew split and hold touch-up in the ECO stage (`record <closure_run_l.rst>`_; whole sign-off run 5 and the release run)
+     - fresh clone, ``make route`` at ``8379697``, then ``make signoff`` at ``a346a78`` (release 1.1 is ``3fe9253``)
+     - GDS after the ECO stage; whole sign-off run 5 (``--record``), SIGNOFF PASS; release run, SIGNOFF PASS
+     - +18.9 at global route; +44.3 at sign-off
+     - 0 at sign-off
+     - +5.1 at global route (FF); +2.3 at sign-off (FF)
+     - 0 at a 30% reduction
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,476 cells (sign-off's cell area) and 19,663 macros
+   * - Run M, one ``make signoff`` from a fresh clone of release 1.1
+     - ``3fe9253``, fresh clone, ``make signoff``
+     - running when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

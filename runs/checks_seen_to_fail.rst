@@ -61,10 +61,13 @@ Each check that the project writes was run once on a bad input and failed as it 
      - a missing database; the placed database; a plan whose station pattern matches nothing
      - ``no file``; ``net _04535_ has no routed wire``; ``station at edge 8 names no register of the database``
    * - ``make view-check``
-     - the SS model given as the FF one; a missing FF SPEF; a report cut short, a line it can't parse and all slacks empty
-     - 1,073 failures (FF differences up to 319 ps); each of the others fails before or at the comparison
+     - the SS model given as the FF one; a missing FF SPEF; a report cut short, a line it can't parse and all slacks empty; a missing early model; the late models given as the early ones
+     - 1,073 failures (FF differences up to 319 ps); 313 failures (``hdr_ready`` hold -148.3 ps); each of the others fails before or at the comparison
+   * - views flow (``flow/views_abstract.tcl``, ``flow/views_model.tcl``)
+     - a functional SDC that drives one input only; a hand-off SDC in which every data input starts an exception
+     - ``[ERROR FLW-0930] Found a driving cell on 1 of 315 inputs.``; ``[ERROR FLW-0931] The FF models were not rewritten.``
    * - model self-checks
      - a broken fold and swapped first and last bits
      - the hand-worked hash and request examples fail
 
-``make check-clocks`` has not yet passed on any database; it waits for the project's own clock tree. ``make check-bus-slack`` failed on the first bus plan, whose drop-event and reset entries gave no stage to time. With an edge for every station it passes on the placed design (27 stages, worst +188.3 ps).
+``make check-bus-slack`` failed on the first bus plan, whose drop-event and reset entries gave no stage to time. With an edge for every station it passes on the placed design (27 stages, worst +188.3 ps).
