@@ -86,14 +86,14 @@ The row-write data is held from the copy to the acknowledge, so its path to each
 Checked and not checked
 -----------------------
 
-The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run J it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
+The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run L it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
 
-Routed figures of run J
+Routed figures of run L
 -----------------------
 
-Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the release run. The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
+Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``3fe9253``). The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics, as run after whole sign-off run 5. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
 
-.. list-table:: Planned bus stages, routed (run J)
+.. list-table:: Planned bus stages, routed (run L)
    :header-rows: 1
 
    * - Bus
@@ -107,7 +107,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair0
-     - 270.8
+     - 270.9
      - 106
      - 7
      - 400
@@ -115,47 +115,47 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair1
-     - 298.4
+     - 298.5
      - 106
      - 7
      - 513
-     - 20,925
+     - 20,928
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair2
-     - 321.3
+     - 323.2
      - 106
      - 7
      - 560
-     - 22,593
+     - 22,596
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair3
-     - 285.4
+     - 287.4
      - 106
      - 9
      - 551
-     - 23,030
+     - 23,031
    * - ``sg_result_chain``
      - e7 sg_pair0
      - e8 sg_pair3
-     - 181.8
+     - 178.9
      - 12
      - 5
      - 35
-     - 4,260
+     - 4,264
    * - ``sg_result_chain``
      - e7 sg_pair1
      - e8 sg_pair3
-     - 327.8
+     - 324.2
      - 12
      - 5
      - 31
-     - 2,919
+     - 2,922
    * - ``sg_result_chain``
      - e7 sg_pair2
      - e8 sg_pair3
-     - 323.4
+     - 324.6
      - 12
      - 5
      - 20
@@ -163,7 +163,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``sg_result_chain``
      - e7 sg_pair3
      - e8 sg_pair3
-     - 332.3
+     - 328.9
      - 12
      - 4
      - 18
@@ -171,7 +171,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``context_fields``
      - e4 context_pair
      - e6 context_pair
-     - 407.8
+     - 410.0
      - 16
      - 5
      - 35
@@ -179,23 +179,23 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``context_fields``
      - e6 context_pair
      - e8 sg_pair3
-     - 552.6
+     - 551.7
      - 10
      - 4
      - 40
-     - 1,676
+     - 1,677
    * - ``handle_length``
      - e1 west
      - e2 middle_third
-     - 465.3
+     - 464.0
      - 42
      - 6
      - 161
-     - 7,318
+     - 7,320
    * - ``handle_length``
      - e2 middle_third
      - e3 oif_pair0
-     - 265.2
+     - 267.1
      - 864
      - 7
      - 183
@@ -203,27 +203,27 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``row_write``
      - e0 west
      - e1 context_pair
-     - 484.1
+     - 484.2
      - 64
      - 5
      - 139
-     - 3,358
+     - 3,402
    * - ``row_write``
      - e0 west
      - e4 context_pair
-     - 488.7
+     - 484.7
      - 98
      - 6
      - 214
-     - 3,134
+     - 3,133
    * - ``row_write``
      - e0 west
      - e9 oif_pair0
-     - 186.8
+     - 184.9
      - 128
      - 10
      - 767
-     - 40,586
+     - 40,581
    * - ``drop_events``
      - e4 context_pair
      - e10 west
@@ -235,31 +235,31 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``drop_events``
      - e9 sg_pair3
      - e10 west
-     - 462.4
+     - 464.0
      - 2
      - 5
      - 10
-     - 571
+     - 572
    * - ``walk_free``
      - e13 oif_pair0
      - e14 middle_third
-     - 427.0
+     - 427.3
      - 24
      - 5
      - 69
-     - 4,243
+     - 4,244
    * - ``walk_free``
      - e14 middle_third
      - e15 west
-     - 355.1
+     - 353.8
      - 24
      - 5
      - 120
-     - 6,323
+     - 6,324
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter0
-     - 530.2
+     - 530.9
      - 1
      - 3
      - 3
@@ -267,7 +267,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter1
-     - 606.9
+     - 607.8
      - 1
      - 2
      - 2
@@ -275,7 +275,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter2
-     - 650.5
+     - 651.0
      - 1
      - 1
      - 1
@@ -283,7 +283,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter3
-     - 448.8
+     - 449.6
      - 1
      - 4
      - 4
@@ -291,7 +291,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e1 quarter0
      - e2 quarter0
-     - 621.9
+     - 622.0
      - 4
      - 2
      - 2
@@ -299,7 +299,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e1 quarter1
      - e2 quarter0
-     - 644.2
+     - 643.4
      - 3
      - 1
      - 1
@@ -307,7 +307,7 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e1 quarter2
      - e2 quarter0
-     - 624.8
+     - 623.7
      - 2
      - 1
      - 1
@@ -315,15 +315,15 @@ Run J (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage) is the rele
    * - ``synchronous_reset``
      - e1 quarter3
      - e2 quarter0
-     - 653.1
+     - 653.7
      - 2
      - 2
      - 2
      - 110
 
-Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement.
+Every stage meets setup at SS, the worst by 178.9 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement.
 
-.. list-table:: Planned buses, routed (run J)
+.. list-table:: Planned buses, routed (run L)
    :header-rows: 1
 
    * - Bus
@@ -341,21 +341,21 @@ Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain f
      - 2
      - 9
      - 730
-     - 12,691
-     - 6,873
-     - 2,903
+     - 12,692
+     - 6,875
+     - 2,902
      - 1,454
-     - 7,917
+     - 7,919
      - 0
      - 25% (M6)
    * - ``sg_result_chain``
      - 3
      - 5
      - 45
-     - 533
-     - 1,332
-     - 252
-     - 412
+     - 542
+     - 1,335
+     - 242
+     - 411
      - 2,617
      - 0
      - 51% (M6)
@@ -363,9 +363,9 @@ Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain f
      - 3
      - 5
      - 75
-     - 525
-     - 443
-     - 833
+     - 527
+     - 444
+     - 832
      - 455
      - 1,185
      - 0
@@ -374,23 +374,23 @@ Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain f
      - 5
      - 7
      - 344
-     - 2,694
-     - 2,327
-     - 1,582
-     - 973
-     - 8,581
-     - 0
+     - 2,681
+     - 2,323
+     - 1,588
+     - 978
+     - 8,588
+     - 1
      - 53% (M6)
    * - ``row_write``
      - 5
      - 10 (8 without hold buffers)
      - 948 and 77 hold buffers
-     - 15,330
+     - 15,251
      - 2,904
-     - 13,744
-     - 749
-     - 9,490
-     - 1
+     - 13,820
+     - 744
+     - 9,493
+     - 0
      - 22% (M6)
    * - ``drop_events``
      - 4
@@ -408,12 +408,12 @@ Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain f
      - 5
      - 189
      - 1,781
-     - 1,558
-     - 3,235
+     - 1,559
+     - 3,236
      - 769
      - 3,223
      - 0
-     - 31% (M6)
+     - 30% (M6)
    * - ``synchronous_reset``
      - 7
      - 4
@@ -426,6 +426,6 @@ Every stage meets setup at SS, the worst by 181.8 ps on the (S,G) result chain f
      - 0
      - 12% (M6)
 
-- Six buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``context_fields``, ``handle_length``, ``row_write`` (also without its hold buffers) and ``drop_events``. ``walk_free`` and ``synchronous_reset`` stay within it. The deepest bit of ``sg_index_tag`` on run J, nine repeaters into station 3, has not been traced. On run H its deepest bit (seven) passed two buffers from placement repair and five wire repeaters that the flow placed in the macro channels. Every stage of the six buses keeps at least 181.8 ps of setup slack at SS.
+- Six buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``context_fields``, ``handle_length``, ``row_write`` (also without its hold buffers) and ``drop_events``. ``walk_free`` and ``synchronous_reset`` stay within it. The deepest bit of ``sg_index_tag`` on run L, nine repeaters into station 3, has not been traced. On run H its deepest bit (seven) passed two buffers from placement repair and five wire repeaters that the flow placed in the macro channels. Every stage of the six buses keeps at least 178.9 ps of setup slack at SS.
 - On the buses planned along M6, M6 carries 12 to 53% of the wire. The share is low partly because whole nets are counted, and their local branches run on M2 and M3. ``row_write`` has more wire on M4, in the spine, than on M6 over the macros. ``drop_events``, planned on M4, has most of its wire there.
-- M7 is hardly used by any bus, and the whole design has 172 um on it (whole sign-off run 4). The vertical runs into the channels are on M3 and M5.
+- M7 is hardly used by any bus, and the whole design has 171 um on it (whole sign-off run 5). The vertical runs into the channels are on M3 and M5.

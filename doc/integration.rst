@@ -3,14 +3,14 @@ Integration of mvpn_disp
 
 ``mvpn_disp`` is handed to the chip as one flat hard block, a 3.5:1 strip with 16 fakeram macros on its south core edge, headers entering on the west edge, replication requests leaving on the east edge, and the register port, clocks, resets and scan ports on the north edge. The chip connects it to the egress parser, the replication engine and the management bus, feeds it two clocks and two resets, and supplies it from bumps over its M9 straps.
 
-The block is not signed off. Whole sign-off run 4 misses hold by 2.3 ps at FF on one register path and slew by 0.8 ps at FF on one pin (see Open items). The figures here come from run J, the release run (RTL ``bd10803``, flow ``7cb04f5``, routed with the ECO stage), and from whole sign-off run 4 on it (record *Whole sign-off run 4 and the release run: run J*), unless a table names another run.
+The block is signed off. Release 1.1 (``3fe9253``, RTL ``bd10803``) is the layout of run L, routed with the ECO stage. Whole sign-off run 5 on run L ended in SIGNOFF PASS with 27 checks passed, and the release run on the same database in SIGNOFF PASS with 28 (record *Closing run L: load-pin slew and hold after the ECO route*, section *Whole sign-off run 5*). The lock check is not applicable in the clone that ran them and passes in the repository. The figures here come from run L and from whole sign-off run 5 on it, unless a table names another run. Release 1.0 was run J, which missed hold by 2.3 ps and slew by 0.8 ps at FF.
 
 Outline
 -------
 
 The core sits 2.16 um inside the die on every side. The macros stand on the south core edge and the spine above them carries the long buses and the logic between the tables (the specification, *Floorplan*).
 
-.. list-table:: Outline from the run J database, areas from whole sign-off run 4
+.. list-table:: Outline from the run L database, areas from whole sign-off run 5
    :header-rows: 1
 
    * - Box
@@ -34,7 +34,7 @@ Pins
 
 Headers enter on the west edge and requests leave on the east edge, both on M4. The register port, both clocks, both resets and the scan ports are on the north edge on M5, the register port in the west third. No pin is on the south edge. The pin placer chose the order of the bits along each edge, so a bus is not in bit order and the chip takes every bit's position from the abstract.
 
-The tables below are generated from the LEF abstract of run J by ``make pin-table``, which runs ``scripts/pin_table.py``. The supply pins on M8 and M9 are described under Power.
+The tables below are generated from the LEF abstract of run L by ``make pin-table``, which runs ``scripts/pin_table.py``. No pin moved from run J. The supply pins on M8 and M9 are described under Power.
 
 .. include:: integration_pins.rst
 
@@ -43,7 +43,7 @@ Clocks
 
 The core clock ``clk`` runs at 889 ps (1.125 GHz) and the management clock ``mgmt_clk`` at 4 ns (250 MHz), asynchronous to it (the specification, *Parameters and names*). Both enter on the north edge and drive their own trees inside the block (the specification, *Clocks, gating and scan*). The block is closed with propagated clocks and no source latency, so every insertion delay below is counted from the block's clock pin. Insertion is taken midway between the early and late arrival of the rising edge, with the block's derates, as the project's clocks check takes it.
 
-.. list-table:: Clock insertion at the port registers in ps, mean (least to most), STA on run J with the views' SPEF, one corner a session
+.. list-table:: Clock insertion at the port registers in ps, mean (least to most), STA on run L with the views' SPEF, one corner a session
    :header-rows: 1
 
    * - Registers
@@ -53,50 +53,50 @@ The core clock ``clk`` runs at 889 ps (1.125 GHz) and the management clock ``mgm
      - FF
    * - Registers loaded from ``hdr_valid`` and ``hdr_data``
      - 171
-     - 390.5 (378.6 to 406.5)
-     - 288.3 (277.8 to 302.3)
-     - 228.5 (219.1 to 241.0)
+     - 390.5 (377.8 to 406.8)
+     - 288.3 (277.0 to 302.6)
+     - 228.5 (218.3 to 241.3)
    * - Register driving ``hdr_ready``
      - 1
-     - 405.9
-     - 301.5
-     - 240.2
+     - 406.5
+     - 302.2
+     - 240.8
    * - Registers loaded from ``rep_ready``
      - 136
-     - 382.1 (374.2 to 397.7)
-     - 272.3 (266.0 to 285.4)
-     - 209.8 (204.1 to 221.9)
+     - 381.9 (374.0 to 397.6)
+     - 272.1 (265.8 to 285.3)
+     - 209.6 (204.0 to 221.8)
    * - Registers driving ``rep_valid`` and ``rep_data``
      - 129
-     - 382.0 (374.2 to 397.7)
-     - 272.3 (266.0 to 285.4)
-     - 209.7 (204.1 to 221.9)
+     - 381.8 (374.0 to 397.6)
+     - 272.1 (265.8 to 285.3)
+     - 209.6 (204.0 to 221.8)
    * - Registers loaded from the register port (``mgmt_clk``)
      - 44
-     - 248.6 (246.4 to 250.1)
-     - 172.9 (170.4 to 174.4)
-     - 130.0 (127.4 to 131.6)
+     - 248.7 (246.4 to 250.3)
+     - 173.1 (170.5 to 174.6)
+     - 130.3 (127.6 to 131.8)
    * - Registers driving ``reg_ack`` and ``reg_rdata`` (``mgmt_clk``)
      - 33
-     - 247.6 (244.4 to 250.4)
-     - 171.8 (168.5 to 174.2)
-     - 128.9 (125.5 to 131.1)
+     - 247.8 (244.5 to 250.5)
+     - 172.0 (168.6 to 174.3)
+     - 129.2 (125.7 to 131.4)
    * - Every ``clk`` register
      - 4,077
-     - 393.4 (341.5 to 452.3)
-     - 282.5 (240.9 to 336.0)
-     - 219.2 (183.7 to 268.7)
+     - 393.6 (341.3 to 452.7)
+     - 282.7 (240.7 to 336.4)
+     - 219.4 (183.6 to 269.0)
    * - Every ``mgmt_clk`` register
      - 255
-     - 254.3 (244.4 to 261.3)
-     - 176.7 (168.5 to 181.7)
-     - 132.7 (125.5 to 136.5)
+     - 254.0 (244.5 to 260.6)
+     - 176.5 (168.6 to 181.0)
+     - 132.6 (125.7 to 135.9)
 
-The macros are left out of every row, and the reset synchronizers that gate ``hdr_ready``, ``rep_valid`` and ``reg_ack`` are left out of the port rows. ``make check-clocks`` on run J gives the same input rows at SS and FF, while its output rows count those synchronizers too. The mean over every register of a clock is the arrival that the port budgets are referred to, and whole sign-off run 4 reports the same means at all three corners.
+The macros are left out of every row, and the reset synchronizers that gate ``hdr_ready``, ``rep_valid`` and ``reg_ack`` are left out of the port rows. ``make check-clocks`` on run L gives the same input rows at SS and FF, while its output rows count those synchronizers too. The mean over every register of a clock is the arrival that the port budgets are referred to, and whole sign-off run 5 reports the same means at all three corners.
 
-The specification keeps the port registers within 5% of the period of that mean (44.45 ps for ``clk``). Whole sign-off run 4 measured the largest distance as follows.
+The specification keeps the port registers within 5% of the period of that mean (44.45 ps for ``clk``). Whole sign-off run 5 measured the largest distance as follows.
 
-.. list-table:: Largest distance of a port register from the mean arrival in ps (whole sign-off run 4)
+.. list-table:: Largest distance of a port register from the mean arrival in ps (whole sign-off run 5)
    :header-rows: 1
 
    * - Clock
@@ -106,16 +106,16 @@ The specification keeps the port registers within 5% of the period of that mean 
      - FF
    * - ``clk``
      - 44.45
-     - 22.7
-     - 19.9
      - 21.8
+     - 19.9
+     - 21.9
    * - ``mgmt_clk``
      - 200
-     - 9.9
-     - 8.3
-     - 7.1
+     - 9.5
+     - 7.9
+     - 6.8
 
-No port register lies over the limit at any corner. The farthest at SS is ``u_rpf_check.result_upstream_pe[6]``, the first flop of scan chain 4, 22.7 ps after the mean.
+No port register lies over the limit at any corner. The farthest at SS is ``u_rpf_check.result_upstream_pe[6]``, the first flop of scan chain 4, 21.8 ps after the mean. At TT and FF it is ``u_hdr_ingress.second_label[15]``, which also captures the block's worst hold path at FF (see Port budgets).
 
 Timing models
 ^^^^^^^^^^^^^
@@ -124,7 +124,7 @@ The Liberty models were written by OpenSTA from the final database with the hand
 
 The views flow writes two models for each corner. The late model (``mvpn_disp_ss.lib`` and so on) has the latest path in each clock-to-output arc, the early model (``mvpn_disp_ss_early.lib`` and so on) the earliest, and both have the same setup and hold arcs. A top reads the late model for maximum delays and the early one for minimum delays, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. The arcs are scalars, written for 29 ps of slew on the clock pins and 20 ps on the data inputs at SS (21 and 13 ps at TT, 16 and 10 ps at FF). The views of release 1.0 were written before these changes and have the late model only, with no pin slews and no derates in the setup and hold arcs.
 
-.. list-table:: Clock tree path of the Liberty models, rising edge, in ps (run J views)
+.. list-table:: Clock tree path of the Liberty models, rising edge, in ps (run L views)
    :header-rows: 1
 
    * - Clock
@@ -135,21 +135,21 @@ The views flow writes two models for each corner. The late model (``mvpn_disp_ss
      - FF min
      - FF max
    * - ``clk``
-     - 167.0
-     - 391.8
-     - 128.2
-     - 304.4
-     - 103.5
-     - 252.6
+     - 177.7
+     - 402.6
+     - 134.8
+     - 311.0
+     - 107.2
+     - 256.5
    * - ``mgmt_clk``
-     - 168.7
-     - 199.3
-     - 123.1
-     - 146.6
-     - 97.0
-     - 116.0
+     - 179.7
+     - 209.2
+     - 130.7
+     - 152.4
+     - 102.0
+     - 119.3
 
-With the pin slews of the current views flow these paths are 10.4 to 10.8 ps longer at SS, 6.2 to 7.2 ps at TT and 3.7 to 4.7 ps at FF (run J's database, views rewritten by the changed views flow).
+The late and early models of a corner carry the same paths, written with the clock pin slews given above.
 
 The models leave out:
 
@@ -170,9 +170,9 @@ The specification (*Timing budgets*) splits each link at the port registers:
 
 The functional SDC gives the chip's share as input and output delays of 355 ps (header link), 445 ps (replication link) and 1,800 ps (register port), with 0 ps as the minimum. They are measured from the mean clock arrival at the block's registers (table under Clocks). Every input is driven by a ``BUFx2`` and the outputs carry 3 fF (``hdr_ready``), 10 fF (replication link) and 5 fF (register port). The chip therefore meets the budgets when its register on the far side of a link is clocked at that mean arrival. With any other clocking it times the link with the Liberty model, which carries the block's side.
 
-The hand-off SDC names one register's clock pin as the reference of these delays (``u_sg_station2.bank_read$_SDFF_PP0_/CLK`` for ``clk`` and ``u_mgmt_regs.command[2]$_DFF_P_/CLK`` for ``mgmt_clk`` in the views of run J). That pin exists in the netlist view only, not in the Liberty model.
+The hand-off SDC names one register's clock pin as the reference of these delays (``u_sg_station2.bank_read$_SDFF_PP0_/CLK`` for ``clk`` and ``u_mgmt_regs.command[19]$_DFF_P_/CLK`` for ``mgmt_clk`` in the views of run L). That pin exists in the netlist view only, not in the Liberty model.
 
-.. list-table:: Slack at the port registers in ps, STA on run J with the views' SPEF (whole sign-off run 4 reports the same figure wherever its worst path of a class is a port path)
+.. list-table:: Slack at the port registers in ps, STA on run L with the views' SPEF (whole sign-off run 5 reports the same figure wherever its worst path of a class is a port path)
    :header-rows: 1
 
    * - Paths
@@ -183,77 +183,77 @@ The hand-off SDC names one register's clock pin as the reference of these delays
      - Hold TT
      - Hold FF
    * - ``hdr_valid``, ``hdr_data`` to the header input register
-     - 54.1
-     - 163.1
-     - 216.4
-     - 49.5
-     - 20.4
-     - 2.5
+     - 47.0
+     - 156.3
+     - 207.8
+     - 49.0
+     - 20.9
+     - 2.3
    * - ``hdr_ready`` register to the pin
-     - 270.8
-     - 335.8
-     - 373.4
-     - 186.4
-     - 137.3
-     - 107.4
+     - 269.9
+     - 334.0
+     - 372.8
+     - 186.7
+     - 136.4
+     - 107.9
    * - ``rep_ready`` to the output registers
-     - 55.5
-     - 162.1
-     - 216.6
-     - 49.6
-     - 31.3
-     - 21.3
+     - 53.2
+     - 160.1
+     - 215.4
+     - 49.4
+     - 32.4
+     - 21.2
    * - Output registers to ``rep_valid``, ``rep_data``
      - 73.0
-     - 185.9
-     - 247.4
-     - 117.8
-     - 74.7
-     - 49.7
+     - 185.3
+     - 248.2
+     - 116.6
+     - 72.6
+     - 49.2
    * - Register port inputs
-     - 1,983.8
+     - 1,983.2
      - 2,046.8
-     - 2,078.1
+     - 2,079.2
      - 25.2
-     - 11.7
-     - 6.7
+     - 11.2
+     - 7.0
    * - Register port outputs
-     - 1,753.1
-     - 1,891.2
-     - 1,966.6
-     - 114.9
-     - 73.5
-     - 50.2
+     - 1,753.6
+     - 1,890.9
+     - 1,965.1
+     - 115.0
+     - 73.9
+     - 49.9
    * - ``scan_in`` in the functional mode (half a period)
-     - 179.6
+     - 178.8
      - 260.6
-     - 302.6
-     - 13.6
-     - 10.5
-     - 3.0
+     - 301.4
+     - 13.9
+     - 12.4
+     - 4.3
    * - ``scan_out`` in the functional mode (half a period)
-     - 191.5
-     - 268.8
-     - 312.2
-     - 114.7
-     - 72.0
-     - 46.3
+     - 191.9
+     - 268.6
+     - 313.5
+     - 114.9
+     - 70.7
+     - 46.4
    * - Reset gates to ``hdr_ready`` and ``rep_valid`` (maximum delay 862 ps)
-     - 149.4
-     - 237.0
-     - 284.7
+     - 150.2
+     - 237.5
+     - 285.1
      -
      -
      -
    * - Reset gate to ``reg_ack`` (maximum delay 3,973 ps)
-     - 1,864.2
-     - 1,960.4
-     - 2,013.3
+     - 1,941.5
+     - 2,014.0
+     - 2,055.7
      -
      -
      -
 
-The header and replication inputs are the tightest links at SS (54.1 and 55.5 ps). The worst header path runs from ``hdr_valid`` to ``u_hdr_ingress.source[0]``. Hold is thin at FF on the header data, the scan inputs and the register port, so the chip must not let an input change before the reference edge. Every port path meets setup and hold at every corner.
+The header and replication inputs are the tightest links at SS (47.0 and 53.2 ps). The worst header path runs from ``hdr_valid`` to ``u_hdr_ingress.source[0]``. Hold is thin at FF on the header data, the scan inputs and the register port (2.3, 4.3 and 7.0 ps), so the chip must not let an input change before the reference edge. The header path at FF, from ``hdr_data[59]`` to ``u_hdr_ingress.second_label[15]``, is the worst hold path of the whole block. Every port path meets setup and hold at every corner.
 
 Resets
 ------
@@ -277,15 +277,15 @@ The minimum lengths cover the synchronizer, the reset tree, one edge at every ga
 
 The functional SDC bounds each reset from its pin to the clear pins of its synchronizers by one period of its clock, without clock latency (889 ps for ``rst_n``, 4,000 ps for ``mgmt_rst_n``), and gives the release no hold relation to the clock.
 
-.. list-table:: Worst recovery slack in ps, ``rst_n`` to a port-group synchronizer (whole sign-off run 4)
+.. list-table:: Worst recovery slack in ps, ``rst_n`` to a port-group synchronizer (whole sign-off run 5)
    :header-rows: 1
 
    * - SS
      - TT
      - FF
-   * - 775.0
-     - 809.6
-     - 828.8
+   * - 773.1
+     - 808.3
+     - 827.9
 
 Management sequences
 --------------------
@@ -302,7 +302,7 @@ Scan
 
 Every flop but the reset synchronizers is a scan flop on one of eight chains, and no chain mixes clocks. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Four chains deliver the shifted bits inverted, because an odd number of inverting outputs lies on their way.
 
-.. list-table:: Scan chains (``make check-scan`` on run J: 8 chains, 4,322 flops, 537 bits compared, pass)
+.. list-table:: Scan chains (``make check-scan`` on run L: 8 chains, 4,322 flops, 537 bits compared, pass)
    :header-rows: 1
 
    * - Chain
@@ -334,7 +334,7 @@ The ten reset synchronizer flops are on no chain (same check).
 
 The shift mode holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz). Its constraints assume a tester that drives every input between 0 and 3 ns after the clock edge and samples every output with a 3 ns setup and 0 ns hold, each against the mean clock arrival of the port's own domain, with a ``BUFx2`` on every input and 10 fF on every output. The sign-off configuration gives the shift mode the same port timing. In the functional mode the scan ports keep half of their clock's period (444 ps for chains 0 to 6 and 2,000 ps for chain 7).
 
-.. list-table:: Shift mode, worst slack in ps (whole sign-off run 4)
+.. list-table:: Shift mode, worst slack in ps (whole sign-off run 5)
    :header-rows: 1
 
    * - Check
@@ -342,15 +342,15 @@ The shift mode holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz). I
      - TT
      - FF
    * - Setup
-     - 493.4
-     - 615.1
-     - 683.2
+     - 493.6
+     - 615.4
+     - 683.6
    * - Hold
-     - 12.6
-     - 10.5
-     - -2.3
+     - 13.9
+     - 11.2
+     - 2.3
 
-The hold miss at FF is the register path that misses in the functional mode, from ``u_table_write.wr_data[12]`` to ``u_ctx_lookup.write_data[12]``, and no scan port or link inside a chain misses. Neither mode times a change of ``scan_en``, so the tester switches it only while both clocks are stopped.
+The worst hold path of the shift mode is that of the functional mode at every corner: ``scan_in[0]`` into chain 0 at SS, ``reg_wdata[22]`` at TT and ``hdr_data[59]`` at FF. Neither mode times a change of ``scan_en``, so the tester switches it only while both clocks are stopped.
 
 Power
 -----
@@ -359,7 +359,7 @@ The block's grid ends in M8 and M9 straps at the chip's pitch (the specification
 
 The IR figure assumes the chip's bumps over the block as the specification describes them, 50 um apart on the M9 straps and each modelled as its pad footprint. ``make power-sources`` writes these sources from the floorplan into the sign-off configuration.
 
-.. list-table:: Supply sources of the IR analysis (whole sign-off run 4)
+.. list-table:: Supply sources of the IR analysis (whole sign-off run 5)
    :header-rows: 1
 
    * - Rail
@@ -378,7 +378,7 @@ The IR figure assumes the chip's bumps over the block as the specification descr
      - 32.1 and 82.1
      - 16 um pad on a VSS M9 strap, five points along it
 
-.. list-table:: Static IR drop with the bumps as ideal sources, 93.1 mW on the bench workload at TT (whole sign-off run 4, estimates)
+.. list-table:: Static IR drop with the bumps as ideal sources, 93.1 mW on the bench workload at TT (whole sign-off run 5, estimates)
    :header-rows: 1
 
    * - Rail
@@ -387,10 +387,10 @@ The IR figure assumes the chip's bumps over the block as the specification descr
      - Limit
      - Left to the chip
    * - VDD
-     - 2.19% (15.4 mV)
+     - 2.195% (15.4 mV)
      - ``macro_clock_tap_0`` at (133.33, 63.45)
      - 3% (21.0 mV at 0.70 V)
-     - 0.81% (5.6 mV)
+     - 0.805% (5.6 mV)
    * - VSS
      - 2.06% (14.4 mV)
      - ``macro_clock_buffer_0`` at (36.88, 43.74)
@@ -402,11 +402,11 @@ The last column is what remains of the 3% per rail for the chip's grid and bumps
 Routing over and around the block
 ---------------------------------
 
-M1 to M7 are the block's layers. Its signals use M2 to M7 and none runs above M7 (whole sign-off run 4). M8 and M9 are the chip's layers, and inside the block they carry only the supply straps, which are the abstract's supply pins on both layers.
+M1 to M7 are the block's layers. Its signals use M2 to M7 and none runs above M7 (whole sign-off run 5). M8 and M9 are the chip's layers, and inside the block they carry only the supply straps, which are the abstract's supply pins on both layers.
 
-The abstract obstructs every routing layer over the whole outline except a strip along the south edge. The abstract writer blocks each layer that the block uses over the bounding box of the block's shapes, and on run J that box starts at y = 0.175 um.
+The abstract obstructs every routing layer over the whole outline except a strip along the south edge. The abstract writer blocks each layer that the block uses over the bounding box of the block's shapes, and on run L that box starts at y = 0.175 um.
 
-.. list-table:: Obstructions of the LEF abstract (run J views)
+.. list-table:: Obstructions of the LEF abstract (run L views)
    :header-rows: 1
 
    * - Layers
@@ -464,22 +464,21 @@ No port figure of this note touches a macro, because every data port is register
 Open items
 ----------
 
-Run J went through the ECO stage, and whole sign-off run 4 on it fails on the two misses below, so the block is not signed off (record *Closure run I: chain ends, scan order by clock gate, port sinks and slew margin*, section *Routed runs from fresh clones*). Neither touches a port.
+Run L closes the two misses of run J. Its ECO stage splits the nets whose far loads are slow and mends hold after the route without moving a wire (record *Closing run L: load-pin slew and hold after the ECO route*). In whole sign-off run 5 the worst slew is 259.8 ps at SS against 320 ps, and the worst hold path is a header input at FF (see Port budgets).
 
-.. list-table:: Open at hand-off (whole sign-off run 4)
+One item remains open for the chip. It is not part of the sign-off.
+
+.. list-table:: Open at hand-off (run L)
    :header-rows: 1
 
-   * - Check
+   * - Item
      - Figure
      - Where
-   * - Hold
-     - -2.3 ps at FF on 1 of 10,284 endpoints, in both modes (SS and TT pass)
-     - register path from ``u_table_write.wr_data[12]`` to ``u_ctx_lookup.write_data[12]``
-   * - Slew
-     - 1 pin over 320 ps at FF (320.8 ps), in both modes (SS and TT pass, 309.3 ps at SS)
-     - ``place8680/A``, an internal buffer input
+   * - View check (``make view-check`` on run L's views)
+     - fails at SS, with 163 of 1,092 port checks more than 5 ps apart (FF within 2.5 ps)
+     - link ports, the worst being ``rep_ready`` setup at SS
 
 Views at a top
 --------------
 
-The comparison of these views at a top is recorded in the run record of the view check. On run J's database, views rewritten by the changed views flow, the models agree with flat timing within 5 ps at every link port at FF and within 7.1 ps at SS. The SS excess comes from the clock pin's 14.69 fF, which the model lumps at the pin, so a top's SS slack on the link ports from the models can be up to 7.1 ps optimistic.
+The top of the view check and the causes of its differences are recorded in *View check: the hand-off views in a top*, on run J's database with views from the current views flow. Run L's views give nearly the same result. The SS differences come from the clock pin's capacitance (14.69 fF in the SS model), which a Liberty pin can only hold as one lumped value. They go both ways. Where the model is optimistic, a top that times the links with the models at SS reads up to 7.1 ps more slack than flat timing gives, and the chip should keep that margin on the links at SS.
