@@ -168,12 +168,12 @@ Runs
      - 3,476 cells (sign-off's cell area) and 19,663 macros
    * - Run M, one ``make signoff`` from a fresh clone of release 1.1
      - ``3fe9253``, fresh clone, ``make signoff``
-     - running when this row was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS after the ECO stage; whole sign-off run 6 (``--record``), SIGNOFF PASS with 27 passed; every recorded figure equal to run L's (``runs/signoff.csv`` unchanged)
+     - +44.3 at sign-off
+     - 0 at sign-off
+     - +2.3 at sign-off (FF)
+     - not read
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,476 cells (sign-off's cell area) and 19,663 macros
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

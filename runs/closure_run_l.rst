@@ -119,4 +119,4 @@ Weaknesses and what was not done
 - Hold at FF has 2.3 ps to spare, on a header input. The ECO's sessions read the flow's copy of the constraints, whose input delays refer to the reference register chosen when the tree was built (``u_sg_station1.index[7]``, 205.4 ps at FF), while sign-off reads the committed constraints afresh and takes ``u_oif_walk.g_context[8].fields[22]`` (201.6 ps). The ECO therefore read this path at +6.1 ps and the whole block at +4.6 ps, and its 3 ps touch-up margin did not apply. Reading the committed constraints in the ECO's sessions, as the tree stage and the views flow do, is the next step; it was not made, because the run had passed.
 - The touch-up round was seen to work on a copy of run J only. In run L it had nothing to do.
 - A split buffer is placed at the centroid of its loads and legalized; its input wire is whatever the route from the guides makes of it. Run L's worst slew (259.8 ps at SS) is at the input of one of them.
-- Run L ran the stages up to routing at ``8379697`` and the rest at ``a346a78``; the two commits agree in every file that those stages read, and their databases are identical to run J's. Run M, one ``make signoff`` from a fresh clone of ``3fe9253``, is recorded in the runs table.
+- Run L ran the stages up to routing at ``8379697`` and the rest at ``a346a78``; the two commits agree in every file that those stages read, and their databases are identical to run J's. Run M is one ``make signoff BACKEND_CORES=8 ROUTE_CORES=8`` from a fresh clone of ``3fe9253`` with an empty ``build/``. Its ``5_3_fillcell.odb`` is again byte for byte run J's, its ECO stage printed the same lines as run L's, and whole sign-off run 6 ended ``SIGNOFF PASS mvpn_disp: 27 passed`` with the own checks 7 of 7, its 28 recorded figures equal to run L's (``runs/signoff.csv`` unchanged). It took 1 h 42 min on an otherwise quiet machine.

@@ -59,7 +59,7 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is commit `3fe9253` (RTL `bd10803`). Run L built it from a fresh clone with an empty `build/`: `make route` at `8379697`, whose databases up to routing are byte for byte those of run J, then `make signoff` at `a346a78` (the ECO stage with the slew split and the touch-up round, finish, whole sign-off run 5 with `--record`, the own checks), then `signoff run signoff/mvpn_disp.toml --release` and `make` for the views. `3fe9253` adds only run L's recorded figures to `a346a78`. Both sign-off runs ended `SIGNOFF PASS`. `make` built the views into `build/views`: GDS, LEF abstract (supply pins on M8 and M9), netlist, hand-off SDC, late and early Liberty models and SPEF for SS, TT and FF, each corner in a session of its own. Run M is one `make signoff` from a fresh clone of `3fe9253`, to show that the release builds in one go (`runs/README.rst`).
+Release 1.1 is commit `3fe9253` (RTL `bd10803`). Run L built it from a fresh clone with an empty `build/`: `make route` at `8379697`, whose databases up to routing are byte for byte those of run J, then `make signoff` at `a346a78` (the ECO stage with the slew split and the touch-up round, finish, whole sign-off run 5 with `--record`, the own checks), then `signoff run signoff/mvpn_disp.toml --release` and `make` for the views. `3fe9253` adds only run L's recorded figures to `a346a78`. Both sign-off runs ended `SIGNOFF PASS`. `make` built the views into `build/views`: GDS, LEF abstract (supply pins on M8 and M9), netlist, hand-off SDC, late and early Liberty models and SPEF for SS, TT and FF, each corner in a session of its own. Run M, one `make signoff` from a fresh clone of `3fe9253` with an empty `build/`, ended `SIGNOFF PASS` with 27 checks passed and the own checks 7 of 7 (whole sign-off run 6), every recorded figure equal to run L's, in 1 h 42 min.
 
 Release 1.0 (`7cb04f5`, run J) was not signed off: hold -2.3 ps at FF and slew 320.8 ps at FF (`runs/closure_run_i.rst`, `runs/signoff_run4.rst`).
 
