@@ -349,3 +349,23 @@ Run I and run J
 ---------------
 
 ``make view-check`` on the views of run I and of run J (release 1.0), built by ``make`` after ``make signoff`` in each fresh clone, fails in the same way: 958 of 1,092 port checks differ by more than 5 ps, the model optimistic in each. Those views were written by the flow of run H, so the causes above stand for them. Run J's views checked again in the session of the rewritten views gave the same 958 failures, with the former check. The check as it now stands stops on those views before any tool runs, because they have no early models.
+
+Run L (release 1.1)
+-------------------
+
+``make view-check`` on run L's views, written by ``make`` after ``make signoff`` in its clone with the changed views flow, fails at SS as on run J's rewritten views: 163 of 1,092 port checks differ by more than 5 ps, every one at SS and none by more than 7.1 ps. The top came out with 8 delay buffers, its registers 1.1 ps after the block's mean.
+
+.. code-block:: text
+
+   corner link         check ports    model     flat    diff  largest
+   SS     header       setup   143     49.8     44.5    -5.3     +6.1
+   SS     header       hold    143    345.4    348.8    +3.4     -6.2
+   SS     replication  setup   130     23.0     27.8    +4.8     -7.1
+   SS     replication  hold    130    382.7    377.0    -5.7     -6.3
+   FF     header       setup   143    372.7    370.8    -1.9     -1.9
+   FF     header       hold    143    152.8    153.7    +0.9     -2.2
+   FF     replication  setup   130    413.0    410.8    -2.2     -2.2
+   FF     replication  hold    130    161.7    159.5    -2.1     -2.5
+   VIEW CHECK: FAIL 163 failures in 1092 port checks at a limit of 5 ps
+
+The cause is the lumped clock pin described above. Run M's views were not checked.
