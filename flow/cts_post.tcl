@@ -1,13 +1,13 @@
-# PORT BUDGETS
-# The port delays count from the tree's mean arrival from now on. SDC_FILE is unset at this stage.
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+# CLOCK ENTRY
+# A buffer against each clock pin ahead of the tree (flow/cts_entry.tcl), before anything is measured.
+source flow/cts_entry.tcl
+foreach port {clk mgmt_clk} {
+  clock_entry_buffer $port BUFx24_ASAP7_75t_R
+}
 
-# SCAN ENABLE
-# scan_en is left free in the flow so that the shift paths get timed, but its input delay counts from the
-# ideal edge, some 280 ps ahead of the tree at the fast corner, and fails hold at every scan flop.
-# scan_en is held by case analysis in both sign-off modes, so those checks only cost hold buffers.
-set_false_path -hold -from [get_ports scan_en]
+# PORT BUDGETS
+# The port delays count from the tree's mean arrival from now on (flow/flow_constraints.tcl).
+source flow/flow_constraints.tcl
 estimate_parasitics -placement
 
 # The earliest clock arrival at the registers that launch a macro's inputs.

@@ -2,6 +2,25 @@
 # Shared by the ECO stage's repair round (flow/eco_repair.tcl) and its touch-up round
 # (flow/eco_touchup.tcl).
 
+# A session's design: the database, the given SPEF at each corner, then the committed constraints read
+# afresh on them (flow/flow_constraints.tcl), so that the session times what sign-off times on the same
+# layout. The order is load_design's, with the flow's SDC left out.
+proc eco_load_design {odb spef} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  source flow/flow_constraints.tcl
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $chosen ,] clock pin
+    puts "ECO CONSTRAINTS $odb: port budgets of $clock count from $pin"
+  }
+}
+
 proc report_eco {when} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]

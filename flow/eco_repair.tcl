@@ -1,16 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source flow/eco_common.tcl
+# EXTRACTED PARASITICS
+# From flow/eco_extract.tcl: extracting here would drop the router's patches from the kept wires.
+eco_load_design 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 # A run script gets no dont-use list from the flow: without it, the first repair took HB1xp67.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# EXTRACTED PARASITICS
-# From flow/eco_extract.tcl: extracting here would drop the router's patches from the kept wires.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-
-source flow/eco_common.tcl
 source flow/eco_slew.tcl
 report_eco before
 

@@ -7,13 +7,9 @@
 # slower threshold voltage (SLVT to LVT, LVT to RVT). The three flavours share their layout but for the
 # implant layer, so every pin and wire stays where it is and the extracted parasitics still hold.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
 source flow/eco_common.tcl
+eco_load_design 5_route.odb $::env(RESULTS_DIR)/5_4_eco.spef
+set_dont_use $::env(DONT_USE_CELLS)
 report_eco "touch-up before"
 
 # HOLD BY THRESHOLD VOLTAGE
