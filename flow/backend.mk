@@ -56,12 +56,16 @@ $(BACKEND_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory route
 
 # The route is extracted in a session of its own; the repair then starts from the filled route and
-# replaces 5_route, and a touch-up round repairs what the new route moved, routing only the nets it
-# changes. The stamp says that it ran.
+# replaces 5_route, and a touch-up round mends the hold that the new route moved by threshold voltage,
+# without routing, in sessions of one corner each as sign-off reads them; the last two give the ECO's
+# final figures. The stamp says that it ran.
 eco: | $(BACKEND_RESULTS)/5_route.odb
 	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_eco_touchup
+	rm -f $(BACKEND_RESULTS)/5_5_eco_setup_*.tsv
+	session=0; for corner in slow fast slow fast; do session=$$((session + 1)); \
+	  $(BACKEND) CORNERS=$$corner run RUN_SCRIPT=flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_eco_touchup_$${session}_$$corner || exit 1; \
+	done
 	touch $(BACKEND_RESULTS)/5_4_eco.done
 
 $(BACKEND_RESULTS)/5_4_eco.done:

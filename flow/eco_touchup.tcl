@@ -2,18 +2,48 @@
 # The repair round routes every signal net again from the guides, which moves slack by a few ps on paths
 # that it did not edit (run J: a register path repaired to its 5 ps hold margin came out at -2.3 ps at
 # FF). Routing only a few changed nets among the kept wires is no cheaper here: the router worked over
-# the whole block, left 601 violations after its first pass and took over 18 minutes a pass (run M). So
-# this round mends hold without touching the wires. A cell on a failing hold path moves to the next
-# slower threshold voltage (SLVT to LVT, LVT to RVT). The three flavours share their layout but for the
-# implant layer, so every pin and wire stays where it is and the extracted parasitics still hold.
+# the whole block, left 601 violations after its first pass and took over 18 minutes a pass (a trial on
+# a copy of run J). So this round mends hold without touching the wires. A cell on a path under the hold
+# margin moves to the next slower threshold voltage (SLVT to LVT, LVT to RVT). The three flavours share
+# their layout but for the implant layer, so every pin and wire stays where it is and the extracted
+# parasitics still hold.
+#
+# ONE CORNER A SESSION
+# Each session loads one corner, as sign-off does, because the port budgets' reference register is
+# resolved for the corners that are loaded: with both, the register nearest the mean at both (run M's
+# database: u_sg_station2.bank_read, hold +3.4 ps at FF); with the fast corner alone, the one sign-off
+# uses at FF (u_oif_walk.g_context[8].fields[22], +2.3 ps, as sign-off read). The stage runs the
+# sessions slow, fast, slow, fast (flow/backend.mk), so the last two give the figures that sign-off
+# reads. Each session writes the setup slack of every cell output at its corner, and a later session
+# keeps the setup floor at both corners from it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/eco_common.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 953 "The touch-up round takes one corner a session, not $::env(CORNERS)."
+}
+set corner $::env(CORNERS)
 eco_load_design 5_route.odb $::env(RESULTS_DIR)/5_4_eco.spef
 set_dont_use $::env(DONT_USE_CELLS)
 report_eco "touch-up before"
 
+# SETUP AT THE OTHER CORNER
+# From the other corner's last session, if one has run: {pin slack_ps}.
+set other [expr {$corner eq "slow" ? "fast" : "slow"}]
+set other_setup {}
+set other_file $::env(RESULTS_DIR)/5_5_eco_setup_$other.tsv
+if {[file exists $other_file]} {
+  set channel [open $other_file]
+  foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+      dict set other_setup {*}[split $line \t]
+    }
+  }
+  close $channel
+}
+puts "ECO TOUCH-UP $corner: setup floor also read at $other for [dict size $other_setup] cell outputs"
+
 # HOLD BY THRESHOLD VOLTAGE
-# A cell is swapped only where its output keeps 50 ps of setup slack, and one cell a path a pass,
+# A cell is swapped only where its output keeps 50 ps of setup slack at both corners, and one cell a path a pass,
 # nearest the endpoint first, so that other paths through the cell lose as little as possible.
 set hold_margin 3
 set setup_floor 50
@@ -26,7 +56,7 @@ set swaps 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set candidates {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max [expr {$hold_margin * 1e-12}]] {
+      -slack_max $hold_margin] {
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -54,6 +84,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       }
       if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
       if {[get_property [get_pins $pin_name] slack_max] < $setup_floor} continue
+      if {[dict exists $other_setup $pin_name] && [dict get $other_setup $pin_name] < $setup_floor} continue
       replace_cell $cell [lindex [get_lib_cells */$slower] 0]
       puts [format "ECO TOUCH-UP pass %d: %s %s to %s for %s (hold %.1f ps)" $pass $cell_name $master $slower $endpoint $slack]
       incr pass_swaps
@@ -79,6 +110,20 @@ foreach pin [get_pins -hierarchical * -filter "direction==input"] {
   }
 }
 puts "ECO TOUCH-UP $slow_pins load pins over 320 ps"
+
+# SETUP AT THIS CORNER
+# For the next session at the other corner, after this session's swaps.
+set channel [open $::env(RESULTS_DIR)/5_5_eco_setup_$corner.tsv w]
+set written 0
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack]} {
+    puts $channel "[get_full_name $pin]\t$slack"
+    incr written
+  }
+}
+close $channel
+puts "ECO TOUCH-UP $corner: setup slack of $written cell outputs written"
 
 report_eco "touch-up after"
 if {$swaps} {
