@@ -138,7 +138,40 @@ foreach macro $macros {
   }
 }
 
+# CLOCK ENTRY
+# A timing model lumps a clock pin's load at the top's driver, so each clock port must drive one cell
+# over a short wire (run L: 14.7 fF along 107 um of wire to two tree roots put the model's clock about
+# 5 ps late at SS). The limit of 10 um keeps the wire under 1 fF.
+set entry_limit 10.0
+set entry_faults {}
+say ""
+say [format "%-9s %6s %10s %9s %9s %9s  %s" port loads "wire um" "pin fF" "wire fF" "total fF" "first cell"]
+foreach port {clk mgmt_clk} {
+  set loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+  tee -variable wire_text -quiet [list report_wire_length -net $port -detailed_route]
+  with_output_to_variable net_text [list report_net -digits 2 $port]
+  # capacitances are given as a range over rise and fall, and the larger is kept
+  set capacitance {}
+  foreach kind {Pin Wire Total} {
+    if {[regexp "$kind capacitance: (\[0-9.\]+)(-(\[0-9.\]+))?" $net_text -> low - high]} {
+      lappend capacitance [expr {$high eq "" ? $low : $high}]
+    }
+  }
+  if {![regexp {wire length: ([0-9.]+)um} $wire_text -> length] || [llength $capacitance] != 3} {
+    result FAIL "no wire length or capacitance for $port"
+  }
+  lassign $capacitance pin_cap wire_cap total_cap
+  set first [join [lmap pin $loads {get_full_name $pin}] ", "]
+  say [format "%-9s %6d %10.2f %9.2f %9.2f %9.2f  %s" $port [llength $loads] $length $pin_cap $wire_cap $total_cap $first]
+  if {[llength $loads] != 1 || $length > $entry_limit} {
+    lappend entry_faults [format "%s drives %d cells over %.1f um" $port [llength $loads] $length]
+  }
+}
+
 # VERDICT
+if {[llength $entry_faults] > 0} {
+  result FAIL "clock entry: [join $entry_faults {, }]"
+}
 if {!$::tree_built} {
   result FAIL "no clock tree, [unbuffered_clock_pins $block] clock pins hang on the clock ports"
 }
