@@ -159,6 +159,106 @@ The models leave out:
 - The shift mode. The models describe the functional mode, and ``scan_en`` has no arc.
 - Slew and capacitance limits at the pins, and internal power (only leakage is given).
 
+Model SDC
+"""""""""
+
+Each view of the block is timed with its own files.
+
+.. list-table:: Hand-off files by view
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract
+     - ``mvpn_disp.lef``
+   * - Layout
+     - ``mvpn_disp.gds``
+   * - Netlist
+     - ``mvpn_disp.v``
+   * - Parasitics of the netlist, one file a corner
+     - ``mvpn_disp_ss.spef``, ``mvpn_disp_tt.spef``, ``mvpn_disp_ff.spef``
+   * - Late Liberty model (``read_liberty -max``), one a corner
+     - ``mvpn_disp_ss.lib``, ``mvpn_disp_tt.lib``, ``mvpn_disp_ff.lib``
+   * - Early Liberty model (``read_liberty -min``), one a corner
+     - ``mvpn_disp_ss_early.lib``, ``mvpn_disp_tt_early.lib``, ``mvpn_disp_ff_early.lib``
+   * - Constraints of the netlist with its SPEF (hand-off SDC)
+     - ``mvpn_disp.sdc``
+   * - Constraints of the Liberty models, one a corner (model SDC)
+     - ``mvpn_disp_model_ss.sdc``, ``mvpn_disp_model_tt.sdc``, ``mvpn_disp_model_ff.sdc``
+
+The hand-off SDC counts each port budget from the clock at a register pin inside the block (see Port budgets), and the model has no such pin. The model SDC of a corner therefore counts the same budgets from the clock at the block's clock pin, and states near its top the clock's insertion delay from that pin to the reference register as a variable. The late insertion is added to every ``-max`` input budget and taken from every ``-max`` output budget, and the early one is used in the same way for ``-min``, because OpenSTA times a ``-max`` budget from the late arrival at the reference pin and a ``-min`` budget from the early one, at outputs as well as inputs.
+
+The insertion holds for the clock pin slews that the models were written for (29 ps at SS, 21 ps at TT, 16 ps at FF).
+
+.. list-table:: Insertion delay in the model SDC files in ps (views of release 1.1, run M's database)
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - SS
+     - TT
+     - FF
+   * - ``mvpn_disp_clk_late``
+     - late arrival of ``clk`` at the reference register
+     - 356.34
+     - 266.65
+     - 214.27
+   * - ``mvpn_disp_clk_early``
+     - early arrival of ``clk`` at the reference register
+     - 306.79
+     - 229.34
+     - 184.09
+   * - ``mvpn_disp_mgmt_clk_late``
+     - late arrival of ``mgmt_clk`` at the reference register
+     - 213.08
+     - 154.71
+     - 120.60
+   * - ``mvpn_disp_mgmt_clk_early``
+     - early arrival of ``mgmt_clk`` at the reference register
+     - 180.10
+     - 131.53
+     - 102.81
+   * - ``mvpn_disp_rst_n_insertion``
+     - insertion in the model's setup arc at ``rst_n``
+     - 343.87
+     - 252.14
+     - 198.99
+   * - ``mvpn_disp_mgmt_rst_n_insertion``
+     - insertion in the model's setup arc at ``mgmt_rst_n``
+     - 185.56
+     - 136.36
+     - 107.60
+
+The model SDC keeps the clocks, the uncertainty, the global derates, the loads, the case analysis on ``scan_en`` and the reset constraints of the hand-off SDC. The bounds on ``rst_n`` and ``mgmt_rst_n`` ignore clock latency, while the model's setup arc at a reset pin counts from the clock pin and holds the insertion at the synchronizers. Each bound is therefore reduced by that insertion (last two rows). Constraints on internal cells are left out, which are the gate bounds from the reset synchronizers to ``hdr_ready``, ``rep_valid`` and ``reg_ack`` and the fakeram derates.
+
+``make view-budgets``, which ``make view-check`` runs last, times the late and early models under the model SDC as the only instance of a thin wrapper, and the netlist with its SPEF under the hand-off SDC, at SS and FF with the pin slews above. Every port's worst setup and hold slack must agree within 5 ps. On the views of release 1.1 (run M's database) it fails at one port.
+
+.. list-table:: Budget check on the views of release 1.1 (run M's database), flat minus model in ps
+   :header-rows: 1
+
+   * - Corner
+     - Setup checks
+     - Hold checks
+     - Largest setup difference
+     - Largest hold difference
+     - ``hdr_ready`` setup, model and flat
+   * - SS
+     - 368
+     - 366
+     - +17.7 at ``hdr_ready``, -4.3 elsewhere
+     - +3.2
+     - 144.4 and 162.2
+   * - FF
+     - 368
+     - 366
+     - +10.5 at ``hdr_ready``, -4.2 elsewhere
+     - +4.0
+     - 318.0 and 328.5
+
+The inputs agree within 0.01 ps. The outputs other than ``hdr_ready`` agree within 4.3 ps, where the models' scalar clock-to-output arcs stand in for the netlist's paths. Ports without a path in either view are not counted (the 115 header bits that the block does not read and ``scan_en``, and for hold the two resets as well).
+
+At ``hdr_ready`` the model is pessimistic. Its late clock-to-output arc there is the port's reset gate path, which leaves the block latest (in STA on the same views at SS, 719.8 ps late arrival against 594.8 ps through the ready register), and the model times it against the 355 ps budget. The hand-off SDC bounds that path by its own 862 ps maximum delay from the synchronizers instead, which can't be carried by a model. A top that uses the model therefore reads up to 17.7 ps less setup slack at ``hdr_ready`` than the netlist gives.
+
 Port budgets
 ------------
 

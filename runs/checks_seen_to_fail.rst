@@ -63,6 +63,9 @@ Each check that the project writes was run once on a bad input and failed as it 
    * - ``make view-check``
      - the SS model given as the FF one; a missing FF SPEF; a report cut short, a line it can't parse and all slacks empty; a missing early model; the late models given as the early ones
      - 1,073 failures (FF differences up to 319 ps); 313 failures (``hdr_ready`` hold -148.3 ps); each of the others fails before or at the comparison
+   * - ``make view-budgets`` (the end of ``make view-check``) and its model SDC files
+     - the SS model SDC with the ``rep_ready`` budget raised by 10 ps; the SS model SDC with the early insertion in the ``-max`` output budgets; the SS model SDC without its budgets; no FF model SDC; a report without ``rep_ready``, one cut short and one with a line it can't parse; a hand-off SDC with a ``-clock_fall`` budget, given to the views flow at FF; the SS model report with ``hdr_ready``'s setup raised to 170.0 ps, above the flat block's 162.2 ps (a gated output read optimistic); a hand-off SDC without the gate bounds
+     - ``SS rep_ready setup: model 76.6, flat 86.6, difference +10.0 ps``; 172 failures, every output's setup at SS off by up to 49.3 ps (``clk``) and 32.7 ps (``mgmt_clk``); 732 paths in one view only; ``FAIL no .../mvpn_disp_model_ff.sdc``; each report fails at the comparison; ``[ERROR FLW-0932] Can't count this budget from the clock pin``; ``FAIL 1 of 1468 port checks``; ``FAIL .../bad.sdc: no gate bound from the reset synchronizers``. The first three cases ran before gated outputs were compared for pessimism only, so their counts include the two ``hdr_ready`` setup rows. The ``rep_ready`` case on the reports alone, with the current comparison, gives ``FAIL 1 of 1468``.
    * - views flow (``flow/views_abstract.tcl``, ``flow/views_model.tcl``)
      - a functional SDC that drives one input only; a hand-off SDC in which every data input starts an exception
      - ``[ERROR FLW-0930] Found a driving cell on 1 of 315 inputs.``; ``[ERROR FLW-0931] The FF models were not rewritten.``
