@@ -25,6 +25,8 @@ include scripts/checks.mk
 include scripts/view_check.mk
 include scripts/bench.mk
 include scripts/docs.mk
+include scripts/eco.mk
+include flow/eco_change.mk
 
 # LANDING CHECKS
 check:

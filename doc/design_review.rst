@@ -89,3 +89,163 @@ The plan was reviewed before design work by readers who had no part in it and go
      - Bench ``test=write_reset_steps`` steps ``mgmt_rst_n`` over a row-write crossing and checks the row by lookup, old or new and never mixed. Pass on the RTL.
 
 The budgets reader also judged the first size limit of 100,000 cells too loose against the first estimate of 50,000. The estimate was later corrected to about 23,000 placed cells and the limit to 46,000 (specification, *Throughput*). The size check is a ceiling, and the placed count is tracked in the runs table.
+
+Engineering change 1, walk limit
+--------------------------------
+
+The walk limit (specification, *Engineering changes*) was reviewed before it was built, as the interface, the specification and the test plan give it, against the frozen RTL and the RTL shape of the specification's *Walk limit*. Each case was worked by hand, cycle by cycle where the order matters. No run of the change existed yet, so the last column names the planned run and part that covers a row and gives no result. Rows marked open need a decision, a measurement or a bench change before the change is signed off. W9 and W29 were corrected in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Case and finding
+     - Severity
+     - Resolution or status
+     - Covering test
+   * - W1
+     - Loop of one node. The first read sets the count to 1 and the 1,024th read finds 1,023 and loads ``limit``, so the 1,024th request has ``last`` = 1 and raises ``walk_cut``, and because the issue select, the continuing-read queue and the free pulse all use ``node_next_valid``, no read follows and the context is freed once.
+     - None
+     - Consistent with the interface (*OIF list table*). The context is held for about T(1024) = 3,085 cycles.
+     - ``test=walk_loops``, loop of one node
+   * - W2
+     - Loop back to the head. The head comes round as a continuing read, so ``first`` is set on the first request only, and the 1,024th request comes from node 1,023 mod n.
+     - None
+     - Consistent.
+     - ``test=walk_loops``, loop back to the head
+   * - W3
+     - List of exactly 1,024 nodes without a loop. Its 1,024th node has ``next_valid`` = 0 and ``limit`` = 1 together, so ``last`` is 1 either way and ``walk_cut`` stays 0, because it needs ``node_data[90]``.
+     - None
+     - Consistent. A limit one read early cuts and counts this list, and one read late shows only in a loop, so both runs are needed to catch the off-by-one in both directions.
+     - ``test=list_1024`` (limit at 1,023, or a count on a natural end) and ``test=walk_loops``, exactly 1,024 requests (limit at 1,025)
+   * - W4
+     - List of 1,025 nodes without a loop. No table state holds one, since the table has 1,024 nodes, but a walk can pass 1,024 reads without a loop in any one state when rows that it has passed are rewritten, and it is then cut, and counted if its 1,024th node links on.
+     - None
+     - Consistent. The interface promises at most 1,024 requests (*Packet outcome*) and gives this case under *Row writes*.
+     - none planned
+   * - W5
+     - Loop met while ``rep_ready`` is low. The count moves only on reads at the bank stage, and no read issues while the skid buffer has no room for it, so backpressure delays reads but never adds or loses a count.
+     - None
+     - Consistent. The walk still sends exactly 1,024 requests.
+     - ``test=walk_loops``, loop with ``rep_ready`` low
+   * - W6
+     - Row write into the loop that keeps it or clears ``next_valid``. A write takes the read slot and never sets ``bank_valid``, so the count sees reads only, and a walk that reads the rewritten node with ``next_valid`` = 0 ends there uncounted, also when that read is its 1,024th.
+     - None
+     - Consistent with *OIF list table* and *Row writes*. The sentence "If that list loops, the walk is cut" in *Row writes* holds only while the loop stands until the 1,024th read, and the OIF list text gives the exact rule.
+     - ``test=walk_loops``, row write into the loop
+   * - W7
+     - A request does not carry ``next_valid``. When the rewrite that clears ``next_valid`` keeps the node's OIFs, the old and new node give the same request, so a 1,024th request from that node does not show whether the walk was cut and counted or ended uncounted.
+     - Minor
+     - Open. The rewrite should also change an OIF slot, so that every request shows which node it came from, or the ``WALK_CUT`` range must allow both counts.
+     - ``test=walk_loops``, row write into the loop
+   * - W8
+     - Loop created behind the walk. A rewrite that closes a loop among nodes that the walk has passed leaves this walk as it was, and later walks meet the loop and are cut. A rewrite ahead of the walk that points back to a passed node takes the walk into the loop, where it is cut and counted.
+     - None
+     - Consistent with *Row writes*.
+     - none planned (the row-write part rewrites a node that is already in a loop)
+   * - W9
+     - Loops in every context (24 at the top). Three walks fill the read slot and a first read issues only when no continuing read waits, so the loops are walked three at a time, the 24,576 requests leave at one a cycle, and ``hdr_ready`` stays low from the 24th accept until the first cut's free pulse.
+     - Minor
+     - Corrected. The specification (*Walk limit*) said the last cut comes at least 24,576 cycles after the first request, but the last request can leave 24,575 cycles after the first, so it now says "about".
+     - ``test=walk_loops``, loops in every context
+   * - W10
+     - For the same reason, three loops in release 1.2 hold the read slot for good and stop every other walk long before all contexts are held. In release 1.3 a first read can wait about 3 x 1,024 = 3,072 cycles behind three loops.
+     - Minor
+     - Open, wording only. The specification (*Change 1, walk limit*) dates the 1.2 stall from the point where every context is held. The wait is allowed, because the interface bounds latency only without contention.
+     - ``test=walk_loops``, loops in every context (first requests in accept order); the wait is not measured
+   * - W11
+     - Expected requests of the loops in every context. Each of the 24 headers has its own handle, so the case holds 24 x 1,024 = 24,576 expected requests, and the release bench's case image has 16,384 words.
+     - Serious
+     - Open. The bench image must grow, or the bench must keep one copy of the loop's requests and fill in the handle.
+     - ``test=walk_loops``, loops in every context
+   * - W12
+     - A count that starts stale. The counts have no reset and keep the last walk's value, but ``bank_first`` sets 1 and masks ``limit``, so a stale 1,023 cannot cut a first read, and since a cut wraps the count to 0, a fault here shows only on a context whose last walk ended short of 1,024 reads, or after a random start.
+     - Minor
+     - Open for the bench. Short lists should run on every context before the loops in every context.
+     - none planned
+   * - W13
+     - ``walk_drop`` in the same cycle as a cut. A dropped header never walks, so its context differs from ``node_context`` (the release RTL asserts this), ``free_next`` sets two bits that the busy map clears together, and the drop and the cut reach separate event registers.
+     - None
+     - Consistent.
+     - none planned
+   * - W14
+     - Core reset during a looping walk, and the clear sweep. The reset clears the walk, the queues and ``WALK_CUT``, and the sweep clears the loop, so the walk is lost uncounted like any request in flight. A ``walk_cut`` in the first reset cycle meets a counter already held in reset by a leaf of the same depth, and sweep writes never set ``bank_valid``.
+     - None
+     - Consistent with *Resets*.
+     - none planned (``test=core_reset`` runs no loop)
+   * - W15
+     - ``WALK_CUT`` read while a cut happens. The count moves two edges after the node register and the snapshot is taken on the synchronized request, so the read returns the count before or after the cut, through the existing select crossing (``cnt_sel`` = 3) and snapshot.
+     - None
+     - Consistent with *Register port* and *Crossings and resets*. The change adds no crossing.
+     - ``test=walk_loops``, ``WALK_CUT`` range check when it reads during the loops; a read aimed at the cycle of a cut is not planned
+   * - W16
+     - ``WALK_CUT`` wrap. A cut takes at least 1,024 requests, so 2^32 cuts take at least 2^42 cycles, about 65 minutes at 1.125 GHz.
+     - Minor
+     - Accepted, since the counter is the drop counters' adder. As for mutant 98 (test plan, *Mutants*), a mutant in its upper bits survives, because no planned run cuts more than a few tens of walks.
+     - none planned (not reachable in simulation)
+   * - W17
+     - ``STATUS.walks_drained`` with a cut walk. The cut frees the context through the free pulse, which clears its bit of the drain set as a last node does.
+     - None
+     - Consistent with *Row writes*.
+     - ``test=walk_loops``, row write into the loop (``walks_drained``)
+   * - W18
+     - What software sees at 0x00B. Release 1.2 answers a read as an address without a register, in two edges with 0, and release 1.3 crosses to the core, about three management cycles later, with the count, so a driver cannot tell 1.2 from a 1.3 that has cut nothing.
+     - Minor
+     - Open, needs a decision. No register gives the release, and adding one is outside this change.
+     - ``test=drops``, register map read of 0x00B timed as a counter read
+   * - W19
+     - A write to 0x00B or to any counter. ``mgmt_regs`` serves a counter write as a local access and returns 0, while *Register port* says a write acknowledge returns the value the register held, and the release script writes the counters only while they are 0, so the bench never saw this.
+     - Minor
+     - Open. The interface should say that a write to a counter returns 0, as the release RTL does, unless the RTL is to change.
+     - none planned (``test=drops`` writes the drop counters at 0 and never writes 0x00B)
+   * - W20
+     - Request after last through a missed load. In the routed netlist of release 1.1 (run M's views), the ``node_data[90]`` flop drives only its QN (net ``request_data[127]``), which feeds the scan input of ``node_data[97]`` and one buffer to every functional load, and a load left on the raw QN would issue a read after the cut and free the context twice.
+     - Serious
+     - Open, for the ECO script. The one gate of *Walk limit* is an OR of that QN with ``limit`` in front of the buffer, and the scan input must stay on the QN.
+     - ``test=walk_loops`` in the gate simulation of the change's netlist
+   * - W21
+     - Load on the tapped flops. ``bank_valid`` also drives the issue logic's room term and the enable of the node register's clock gate, and ``bank_context`` and ``bank_first`` feed the node register, so the count select, the enable decode and the compare load nets on the walk station's paths.
+     - Minor
+     - Open. The ECO should take each tap through a buffer and report the slack of the tapped flops' existing paths.
+     - The change's sign-off timing; no bench test
+   * - W22
+     - ``walk_cut`` runs unregistered from the walk station to the event register in the west end of the spine, about 280 um by the floorplan, which is more than the quarter of the strip from which the bus plan lists every bus.
+     - Serious
+     - Open. The bus plan must list it so that the bus-slack check measures it, and the ECO must place its repeaters. On run L the drop events took up to 5 repeaters in series from the RPF gap to the counters, with 464.0 ps of setup slack at SS.
+     - The change's bus-slack check, once the bus is listed
+   * - W23
+     - New clock sinks. The change adds 274 flops (240 counts and ``limit`` at the walk station, 32 counter bits and an event register in the west) on existing leaves, and the clock-pin slew limit of 60 ps at TT (47.1 ps on run L) failed at 61.2 ps on ``u_oif_walk.node_data[4]`` in the first whole sign-off run.
+     - Serious
+     - Open. The ECO must report clock-pin slew, skew and hold at FF with the new sinks, and it may need leaf buffers that *Engineering changes* does not provide for.
+     - The change's sign-off; no bench test
+   * - W24
+     - Scan. The interface (*Scan*) puts every flop but the reset synchronizers on a chain, and the own scan check counted 4,322 flops on 8 chains on run L, so the 274 new flops must be stitched in, which changes the chain lengths.
+     - Serious
+     - Open, needs a decision: stitch them, or name them in the interface as off the chains.
+     - The own scan check on the change's database
+   * - W25
+     - The specification (*Walk limit*) says that the layout change only taps existing flops. That holds in ``oif_walk``, but the snapshot select in ``drop_counters`` and the counter-read decode in ``mgmt_regs`` are existing gates that the change replaces.
+     - Minor
+     - Open, wording. The specification should name the gates that the ECO replaces.
+     - ``test=drops`` and ``test=walk_loops`` counter reads, in the gate simulation of the change's netlist
+   * - W26
+     - The change's RTL patch, as it stood at this review, computes ``limit`` from ``node_context``, ``node_first`` and ``node_valid`` without a flop, so the 24-way count select and the compare sit on the paths from ``node_context``, where run L's worst setup path starts (+44.3 ps at SS).
+     - Serious
+     - Open. The patch must count at the bank stage and register ``limit``, as *Walk limit* gives. Both forms send the same requests.
+     - No bench test can tell them apart; the change's sign-off timing
+   * - W27
+     - Bench list. Sign-off accepts twelve bench entries and the release list is full, and the test plan asks for the twelve release runs on the patched RTL as well as two new entries.
+     - Serious
+     - Open. Which two runs leave the sign-off list, and where they still run on the RTL and on the change's netlist, is not decided.
+     - none
+   * - W28
+     - Run time. ``test=list_1024`` loads all 1,024 OIF rows through the register port, and the loops in every context take about 25,000 cycles, both also in the gate simulation.
+     - Minor
+     - Open. Both runs must be timed against the time that the bench may take.
+     - ``test=list_1024``, ``test=walk_loops``
+   * - W29
+     - The interface (*OIF list table*) and the specification (*Change 1, walk limit*) said that a list without a loop gives the same requests in the same cycles as in release 1.2, but a cut of another walk frees a context and a read slot that release 1.2 never frees, and this moves later requests.
+     - Minor
+     - Corrected. Both now say that this holds while no walk is cut, which is exact, because without a cut ``node_next_valid`` equals ``node_data[90]`` in every cycle.
+     - ``test=list_1024`` (the walk runs alone)

@@ -184,7 +184,7 @@ A request transfers at a rising edge of ``clk`` where ``rep_valid`` and ``rep_re
      - First node of the packet's list
    * - 127
      - ``last``
-     - Last node of the packet's list
+     - Last request of the packet, sent for the last node of its list or for its 1,024th node
 
 Bits 125:36 are bits 89:0 of the list node, copied as stored. Slots beyond ``oif_count`` are copied as stored too, and the receiver ignores them. A list of one node gives one request with ``first`` and ``last`` both set.
 
@@ -286,7 +286,11 @@ Four banks of 256 rows of 128 bits. A node address is 10 bits: bank 9:8 and row 
    * - 127:101
      - Ignored
 
-A list ends at the first node whose ``next_valid`` is 0. A list that loops never ends. The walk then sends one request a node for as long as it runs, and software must not build one.
+A list ends at the first node whose ``next_valid`` is 0. No walk sends more than 1,024 requests, which is the number of nodes in the table. The request for a walk's 1,024th node carries ``last`` = 1 whether or not that node's ``next_valid`` is set, and the walk then ends and frees its walk context as it would at a last node. A walk that ends this way on a node whose ``next_valid`` is 1 counts one in ``WALK_CUT``. A list of exactly 1,024 nodes therefore gives 1,024 requests, the last one from its own ``next_valid`` of 0, and no count.
+
+A list without a loop has at most 1,024 nodes. While no row write changes it, it is never cut. While no walk is cut, it gives the same requests in the same cycles as in release 1.2. A list that loops gives 1,024 requests for each packet, so software must still not build one.
+
+The limit holds from release 1.3. Releases up to 1.2 walk a list that loops without end, sending one request a node and holding the walk context for as long as the walk runs.
 
 Packet outcome
 --------------
@@ -310,7 +314,7 @@ Each accepted header ends in exactly one of these outcomes.
      - Dropped, ``DROP_RPF`` counts one
    * - Forwarded
      - Both hit, RPF check passes
-     - One request a list node, in list order, starting at ``list_head``
+     - One request a list node, in list order, starting at ``list_head``, and at most 1,024 requests
 
 The VRF of the (S,G) key is the context's ``vrf``.
 
@@ -379,17 +383,21 @@ The management master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``
      - ``DROP_RPF``
      - R
      - RPF failures
+   * - 0x00B
+     - ``WALK_CUT``
+     - R
+     - Walks cut at 1,024 requests with ``next_valid`` set
 
-Reads of any other address return 0, and writes to them or to ``STATUS`` and the counters are acknowledged and have no effect. ``ROW_CMD`` reads back the last value written, and the staging words read back their values. The counters are 32 bits, wrap at 2^32 and are cleared only by a core reset.
+Reads of any other address return 0, and writes to them or to ``STATUS`` and the counters are acknowledged and have no effect. ``ROW_CMD`` reads back the last value written, and the staging words read back their values. The counters (``DROP_CONTEXT``, ``DROP_SG``, ``DROP_RPF`` and ``WALK_CUT``) are 32 bits, wrap at 2^32 and are cleared only by a core reset. ``WALK_CUT`` is read through the core like the drop counters. It exists from release 1.3. In releases up to 1.2, 0x00B is an address without a register, and a read of it is acknowledged as a local register and returns 0.
 
 Row writes
 ^^^^^^^^^^
 
 Software writes the staging words, then ``ROW_CMD``. ``STATUS.pending`` is 1 from the ``ROW_CMD`` write until the row is in the table and the handshake has returned to idle. While ``pending`` is 1, writes to ``ROW_DATA`` and ``ROW_CMD`` are acknowledged and ignored, so software must poll ``pending`` before the next row. A ``ROW_CMD`` with table 3, or with a bank above 3 for the context or OIF list table, is handshaken like the others, takes a lookup slot and writes nothing.
 
-A row write takes one lookup slot. Headers accepted before that slot see the old row in the context and (S,G) tables, and headers accepted after it see the new row. An OIF row write takes the list read slot of its lookup slot. A walk that reads a node around its write gets the old node or the new one, whichever read comes first, and this order is free.
+A row write takes one lookup slot. Headers accepted before that slot see the old row in the context and (S,G) tables, and headers accepted after it see the new row. An OIF row write takes the list read slot of its lookup slot. A walk that reads a node around its write gets the old node or the new one, whichever read comes first, and this order is free. A list is rebuilt one row at a time, so a walk can meet a list that is half rebuilt. If that list loops, the walk is cut at 1,024 requests and counted in ``WALK_CUT``. A walk whose nodes are rewritten while it runs can also reach 1,024 requests without a loop in any one state of the table, and it is cut in the same way.
 
-``STATUS.walks_drained`` is cleared by each row write, in its slot, and set once every walk context that was busy in that slot has been freed. Software that unlinks an OIF node must wait for ``walks_drained`` after the write that unlinked it before it writes the node again. A walk that read the old list head then never reads the rewritten node.
+``STATUS.walks_drained`` is cleared by each row write, in its slot, and set once every walk context that was busy in that slot has been freed. Software that unlinks an OIF node must wait for ``walks_drained`` after the write that unlinked it before it writes the node again. A walk that read the old list head then never reads the rewritten node. A walk cut at 1,024 requests frees its context as any walk does, so it holds ``walks_drained`` low only until it is cut.
 
 ``core_ready`` is 1 when the core is out of reset and its table-clear sweep has finished.
 

@@ -48,7 +48,7 @@ Units
      - Chain result, RPF check, drop or walk start
      - Spine at x = 282 to 300 um
    * - ``oif_walk``
-     - OIF banks (4 x 256x128), walk contexts, read issue, node register
+     - OIF banks (4 x 256x128), walk contexts, read issue, node register, walk limit (``walk_limit``, from release 1.3)
      - OIF pairs, walk station in the spine above them
    * - ``rep_egress``
      - Output register and skid buffer
@@ -60,7 +60,7 @@ Units
      - Core side of the row-write crossing, slot claim, row-write bus, clear sweep
      - West end of the spine
    * - ``drop_counters``
-     - Three drop counters, core side of the counter-read crossing
+     - Three drop counters, the counter of cut walks (from release 1.3), core side of the counter-read crossing
      - West end of the spine
 
 Each SRAM sits behind a wrapper (``sram_256x64``, ``sram_256x128``) around the kit's ``fakeram_256x64`` and ``fakeram_256x128``. The kit's simulation model ORs a write into the old word, so the project simulates its own model of each macro with a plain write. It drives X on the read data while ``ce_in`` is low, and the design uses read data only in the cycle after a read. Clock gates (``clock_gate``) and synchronizers (``sync_2ff``, ``reset_sync``) are wrappers too.
@@ -183,6 +183,17 @@ Measured latency
 
 Both fixed latencies are measured on the workload run of the bench, whose 480 headers run three times: without contention, with OIF row writes in the slots, and with ``rep_ready`` low at random (test plan, *Latency figures*). Without contention every one of the 451 forwarded headers gets its first request exactly 13 cycles after it is accepted (minimum, mean and maximum 13), and every further node follows 3 cycles after the one before, in each of the four OIF banks. An OIF row write moves neither figure in the workload, whose lists have one or two nodes, and delays the third and later nodes of a longer list to a gap of 4 cycles (``test=long_lists``). With ``rep_ready`` low at random the figures follow the ready pattern (38 and 16 cycles in this run), and no limit applies. The RTL and the routed netlist give the same figures (RTL: bench runs of the sign-off bench; netlist: ``make check-latency`` on run H and on run J, the release).
 
+Walk limit
+^^^^^^^^^^
+
+From release 1.3 every walk ends at its 1,024th request, the number of nodes in the OIF table, so a list that loops can no longer hold a walk context for good. A list without a loop has at most 1,024 nodes, and it is not cut while no row write changes it.
+
+The module ``walk_limit`` (``u_walk_limit`` in ``oif_walk``) keeps a 10-bit read count for each walk context, 240 flops at 24 contexts. It works one stage ahead of the node register, at the bank stage. When ``bank_valid`` is high, the count of ``bank_context`` is set to 1 on a first read (``bank_first``) and incremented otherwise. In the same cycle the flop ``limit`` is loaded with ``bank_valid & ~bank_first`` and a count of 1,023, so it is high while the walk's 1,024th node is in the node register. Every read at the bank stage becomes a request in the next cycle, and a walk has one read in flight at a time, so the count of a context is never read and written by two stages at once.
+
+``limit`` joins the walk at the node's ``next_valid``. ``node_next_valid`` becomes ``node_data[90] & ~limit``, so the request's ``last`` bit, the continuing-read queue and the free pulse all treat the 1,024th node as a last node, and the context is freed on the usual path. The one-cycle event ``walk_cut`` (``node_valid & node_data[90] & limit``) goes to the counter of cut walks. The inputs of ``walk_limit`` are ``clk``, ``bank_valid``, ``bank_first`` and ``bank_context``, all outputs of flops that release 1.2 already has, and the counts load through a select without a clock gate. The count select and compare sit in front of a flop, and the node register's paths gain one gate, which follows the ``node_data[90]`` flop. The layout change therefore only taps existing flops.
+
+A cut walk holds its context for about T(1024) = 3,085 cycles when no other walk is active. Loops in all 24 contexts are walked about three at a time, as any long lists are, and the last one is cut about 24,576 cycles after the first request, at one request a cycle.
+
 Row writes and the clear sweep
 ------------------------------
 
@@ -198,6 +209,8 @@ Drops and counters
 ------------------
 
 A context miss is detected at edge 4, and an (S,G) miss or an RPF failure at edge 9. The dropped header sends nothing, frees its walk context, and adds one to its reason's 32-bit counter. The drop events are registered where they arise and again at the counters, which sit with the management logic in the west end of the spine.
+
+From release 1.3 ``drop_counters`` has a fourth 32-bit counter, of cut walks, fed by ``walk_cut`` from ``oif_walk`` through an event register of its own like the drop events. ``walk_cut`` is not registered at the walk station first, so it runs from the node register in the walk station to that event register in the west end of the spine in one cycle. The snapshot takes the count of cut walks when ``cnt_sel`` is 3 and the RPF count only when it is 2. In ``mgmt_regs`` a read of any word address from 0x008 to 0x00B is a counter read, where release 1.2 answers a read of 0x00B as an address without a register.
 
 Crossings and resets
 --------------------
@@ -297,3 +310,21 @@ Timing budgets
 - Setup uncertainty is 27 ps and hold uncertainty 8 ps, with hold met at SS and FF. Cells and nets carry 5% early and late derates, and the fakerams 10%.
 - Placement milestone: placed timing at SS with scan flops, clock gates, OCV and uncertainty within 5% of the period (WNS no worse than -44 ps).
 - SLVT is at most 35% of cells. Flops and clock buffers are RVT, logic is LVT first.
+
+Engineering changes
+-------------------
+
+A change to a released block is made as an ECO on the release's routed database, not as a new pass through the flow.
+
+- The RTL and scripts of the release stay frozen, so ``make`` still rebuilds the release as it was signed off.
+- The change is a patch under ``eco/``. ``make`` applies it to a copy of the frozen sources and leaves the sources themselves as they are.
+- The physical change is a script that starts from the release's routed database. It places the new cells in free sites near the logic they serve, hangs the new flops on existing leaves of the clock tree, and routes only the nets that changed.
+- The change has its own sign-off configuration with the same locked limits. Its ``[frozen]`` table starts from the release's database and keeps the pins, the pin order and the outline.
+- Placement is meant to be kept as well, so the script moves and removes no cell of the release. The clock tree cannot be kept whole, because it gains the new flops as sinks.
+
+The cells added and the nets routed again are given with the change's record.
+
+Change 1, walk limit
+^^^^^^^^^^^^^^^^^^^^
+
+Change 1 is made on release 1.2 and gives release 1.3. Software cannot rebuild an OIF list in one write, so a walk can meet a half-rebuilt list that loops, or a list left looping by a software fault. In release 1.2 such a walk replicates one packet without end and holds its context for good, and once every context is held the engine takes no more headers. The change ends every walk at 1,024 requests and counts in ``WALK_CUT`` the walks it cuts on a node with ``next_valid`` set. The behaviour at the ports is given in the interface document (*Interface of mvpn_disp*, *OIF list table* and *Register port*), and the design in *Walk limit* and *Drops and counters* above. Nothing else seen at the ports changes, and while no walk is cut, a list of up to 1,024 nodes without a loop gives the same requests in the same cycles as in release 1.2.

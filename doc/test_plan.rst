@@ -140,6 +140,94 @@ Walk contexts at 11
 
 At 11 contexts the workload still takes a header every two cycles and the long lists still send a node a cycle, as the specification gives for that value (*Throughput*). Only the part with ``rep_ready`` low at random gets slower. To confirm that the copies really have 11 contexts, ``test=backpressure`` was also run on the target's build. With ``rep_ready`` low it held 13 forwarded headers outstanding (11 contexts and two finished lists in the output buffer), against 26 at 24 contexts.
 
+Walk limit runs
+---------------
+
+Engineering change 1 (specification, *Engineering changes*) ends every walk at 1,024 requests from release 1.3. The change's bench is this bench with one new run, ``test=walk_loops``. Sign-off takes twelve bench entries and the release's list is full, so in the change's list one entry runs two existing tests, ``+test=mgmt_reset +then=both_resets``. The second test starts after a reset of both domains, with its own case file, random draws and watchdog, as it would in a run of its own. Both are short runs, and the shared entry took 0.4 s in the sign-off run below. ``make eco-sources`` writes this list into the ``design.json`` of the patched copy.
+
+Every other run is unchanged and passes on the patched RTL. The only change to an existing test is in the register map of ``test=drops``. Its read of 0x00B, now ``WALK_CUT``, still returns 0 because no walk is cut in that run, but the read crosses to the core, so the bench times it as a counter read and no longer as a local register. In a scratch run of the release bench on the patched RTL, that read fails (``register 0x00b acknowledged 5 edges after its request was first sampled``).
+
+The walk loop run
+^^^^^^^^^^^^^^^^^
+
+A looping list has no request list that a case file could hold, so ``test=walk_loops`` takes no case from the reference model. It writes its own context, (S,G) and OIF rows through the register port and keeps a copy of the OIF table. Each walk follows that copy from its ``list_head``. A request must be the node that its walk has reached, with ``first`` on the first request only and ``last`` where the node's ``next_valid`` is 0 or on the 1,024th request. A walk whose 1,024th node has ``next_valid`` set counts as cut. Around an OIF row write, a walk may read the old row until it has read the new one. The bench closes the write 16 cycles after ``STATUS.pending`` reads 0, with ``rep_ready`` high.
+
+In every part the bench also checks:
+
+- first requests in accept order, a gap of at most 4 cycles while ``rep_ready`` is high, and no request after a walk's last
+- ``WALK_CUT``, ``DROP_CONTEXT``, ``DROP_SG`` and ``DROP_RPF``, read with no walk in flight, against the cut walks and drops seen so far, with exact values because every outcome is settled by then
+- the ``WALK_CUT`` read acknowledged later than a local register would be
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What it adds
+   * - Loop of one node
+     - A node whose ``next`` is its own address gives 1,024 requests from that node, and the walk is cut. An OIF row write to an unused row while the walk runs makes ``walks_drained`` read 0, and it reads 1 again after the cut.
+   * - Row write keeping the loop
+     - A node of a loop of four is rewritten with other OIFs while the walk runs. Each request is the old or the new node, the walk reads both, and it is cut at 1,024. ``walks_drained`` is checked as above.
+   * - Row write clearing ``next_valid``
+     - A node of a loop of six is rewritten with ``next_valid`` = 0. The walk ends at its first read of the new node, uncounted (130 requests in this run), and ``walks_drained`` reads 1 after it.
+   * - Loop back to the head
+     - Five nodes, the last pointing at ``list_head``, sent among a context miss, an (S,G) miss, two RPF failures and lists of one and two nodes. Request 1,024 comes from node 1,023 mod 5. A write to ``WALK_CUT`` has no effect.
+   * - Loop with ``rep_ready`` low
+     - Three nodes into a loop of seven. ``rep_ready`` is low for 100 to 300 cycles at a time and at random in between, and two short lists join the walk. No request is lost or repeated, and the walk is cut at 1,024.
+   * - Loops in every context
+     - 24 loops on 13 entry points into the loops above, offered 96 cycles apart and all held before the first cut. The next header is accepted at the first cut, all 24 walks are cut, and the free contexts are then checked as in ``test=backpressure``. Of 34 headers offered with ``rep_ready`` low, at least 24 must be accepted and some must wait.
+   * - List of 1,024 nodes
+     - One node in every row of the four OIF banks. It gives 1,024 requests, the last from its own ``next_valid`` of 0, and no count. The walk runs alone with ``rep_ready`` high, its first request comes within 16 cycles, and every gap is exactly 3 cycles.
+   * - List of 1,023 nodes
+     - The same list from its second node, which is not cut. The context check is then repeated, so one of the 24 new walks starts in the context where the last walk stopped at 1,023 reads.
+   * - Loop of 1,024 nodes
+     - The last node of the list is pointed back at node 0. Walks entered at nodes 0, 1, 1022 and 512 are cut on nodes 1023, 0, 1021 and 511, which takes ``WALK_CUT`` to 32.
+
+The loops in every context are offered apart on purpose. Offered back to back, they run three at a time in step, and a context whose count follows the reads of the walk before it still cuts at the right request. The first mutant run on the patched sources left four such mutants of ``walk_limit`` alive (17, 19, 96 and 106), and a scratch copy of the RTL with the same fault in each of the 24 contexts in turn showed the same for 15 of them. With the loops 96 cycles apart, every one of those faults fails the run.
+
+The 1,024-node list gives the same requests in the same cycles as release 1.2. A scratch copy of the bench that runs only the list parts gives its first request after 13 cycles, its last after 3,082 cycles and every gap as 3 cycles on both releases.
+
+.. list-table:: ``signoff run signoff/mvpn_disp_eco.toml --only design,bench,coverage,mutants`` on the patched sources
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Twelve runs, each run's wall time added up
+     - 7.1 s, of which ``test=walk_loops`` 3.1 s (129,139 core cycles)
+   * - Coverage of the patched RTL
+     - 100% of 465 lines and of 166 branches
+   * - Mutants, all modules
+     - 29 of 30 caught (96.7%), one set aside, survivor 23
+   * - Mutants, control logic
+     - 18 of 20 caught (90%), survivors 94 and 99
+
+Survivors 23 and 94 invert ``load_valid`` in the clock-gate enable of walk contexts 2 and 21, and survivor 99 holds bit 31 of ``DROP_CONTEXT`` at 0. They are the faults of the release's survivors 19, 94 and 98, described under *Mutants* below. A second draw (``--seed 2``, same bench) caught 28 of 30 and 20 of 20, including all three mutants that it drew in the change's logic. Its survivors 11 and 21 are in release logic and were not analysed further.
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+The bad designs are the release 1.2 RTL and scratch copies of the patched RTL, none of them kept. ``test=walk_loops`` failed on each as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - What it printed
+   * - Release 1.2 RTL, and the patched RTL with the limit taken out of ``next_valid``
+     - ``request number 1024 of header 0 has last = 0, expected 1``
+   * - The limit at 1,023 requests
+     - ``request number 1023 of header 0 has last = 1, expected 0``
+   * - Cut walks not counted
+     - ``WALK_CUT reads 0, expected 1``
+   * - 0x00B answered as a local register
+     - ``WALK_CUT acknowledged 2 edges after it was sampled, as a local register``
+   * - The count of one context following other reads, in each of the 24 contexts (mutants 17, 19, 96 and 106)
+     - a wrong ``last`` bit in all 72 cases, 71 of them ``last`` = 1 before the 1,024th request
+
+Every other check of the run was made to fail once in a scratch copy of the bench, by changing its expectation, and each printed its own ``BENCH FAIL`` line. So was the watchdog, once for ``test=walk_loops`` and once for the second test of a shared entry. A second test named without a case file failed with ``case file tests/cases/nonexistent.hex missing or unreadable``.
+
 Mutants
 -------
 

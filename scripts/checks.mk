@@ -3,6 +3,8 @@ CHECK_RESULTS ?= build/flow/results/asap7/mvpn_disp/base
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SDC ?= constraints/mvpn_disp_func.sdc
+CHECK_RTL ?= rtl
+CHECK_BENCH ?= tb/mvpn_disp_tb.sv
 CHECK_BUS_PLAN ?= flow/bus_plan.json
 CHECKS_WORK ?= build/checks
 CHECK_THREADS ?= 4
@@ -27,14 +29,14 @@ own-checks:
 
 check-fourstate:
 	@export CHECKS_WORK=$(CHECKS_WORK); \
-	scripts/fourstate.sh; rtl=$$?; \
+	FOURSTATE_RTL=$(CHECK_RTL) scripts/fourstate.sh; rtl=$$?; \
 	scripts/fourstate.sh $(CHECK_NETLIST) && [ $$rtl -eq 0 ]
 
 check-scan:
 	@CHECKS_WORK=$(CHECKS_WORK) scripts/scan.sh $(CHECK_NETLIST)
 
 check-latency:
-	@CHECKS_WORK=$(CHECKS_WORK) CHECK_THREADS=$(CHECK_THREADS) scripts/latency.sh $(CHECK_NETLIST)
+	@CHECKS_WORK=$(CHECKS_WORK) CHECK_THREADS=$(CHECK_THREADS) LATENCY_BENCH=$(CHECK_BENCH) scripts/latency.sh $(CHECK_NETLIST)
 
 check-vt-share:
 	@$(OPENROAD_CHECK) vt_share scripts/vt_share.tcl

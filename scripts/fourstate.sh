@@ -22,7 +22,9 @@ rm -rf "$work"
 mkdir -p "$work"
 
 if [ "$kind" = rtl ]; then
-  sources=(rtl/*.sv sim/*.v)
+  rtl=${FOURSTATE_RTL:-rtl}
+  [ -f "$rtl/mvpn_disp.sv" ] || result FAIL "no RTL in $rtl"
+  sources=("$rtl"/*.sv sim/*.v)
 else
   source scripts/gate_sources.sh
   gate_sources "$netlist" "$work" || result FAIL "$gate_error"

@@ -37,6 +37,11 @@ step "signoff lock, design, bench, coverage, mutants" \
     signoff run signoff/mvpn_disp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step "four-state simulation of the RTL" bash -c 'CHECKS_WORK=build/checks scripts/fourstate.sh'
 
+# ENGINEERING CHANGE 1
+step "patched RTL: design, bench, coverage, mutants" make eco-bench
+step "four-state simulation of the patched RTL" \
+    bash -c 'CHECKS_WORK=build/checks_eco FOURSTATE_RTL=build/eco/src/rtl scripts/fourstate.sh'
+
 # FLOW THROUGH PLACEMENT
 step "synthesis to placement" make place
 step "placed design" make place-checks

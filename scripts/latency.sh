@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/results/asap7/mvpn_disp/base/6_final.v}
+bench=${LATENCY_BENCH:-tb/mvpn_disp_tb.sv}
 work=${CHECKS_WORK:-build/checks}/latency
 first_limit=16
 gap_limit=4
@@ -18,6 +19,7 @@ for tool in yosys verilator; do
   command -v $tool >/dev/null || result FAIL "$tool not found"
 done
 [ -f "$netlist" ] || result FAIL "no netlist $netlist"
+[ -f "$bench" ] || result FAIL "no bench $bench"
 [ -n "${FLOW_HOME:-}" ] || result FAIL "FLOW_HOME not set"
 platform=$FLOW_HOME/platforms/asap7
 rm -rf "$work"
@@ -41,7 +43,7 @@ sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' "$netlist" >"$work/netlist
 # BUILD
 timeout 1800 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module mvpn_disp_tb --Mdir "$work/obj" --build-jobs ${CHECK_THREADS:-4} \
-  tb/mvpn_disp_tb.sv "$work/netlist.v" "$work/cells.v" $platform/verilog/stdcell/empty.v sim/*.v \
+  "$bench" "$work/netlist.v" "$work/cells.v" $platform/verilog/stdcell/empty.v sim/*.v \
   >"$work/build.log" 2>&1 || result FAIL "verilator: $(grep -m1 '%Error' "$work/build.log")"
 
 # WORKLOAD
