@@ -1,0 +1,368 @@
+# ENGINEERING CHANGE 1: WALK LIMIT
+# Starts from the release's routed database and adds the change's mapped logic (flow/eco_walk_limit.sv,
+# mapped by flow/eco_walk_limit_synth.tcl) on the release's flops. No cell of the release is moved or
+# removed: they are locked through each legalization. Only the nets that the change touches are routed
+# again, among the kept wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/eco_common.tcl
+source flow/cts_ports.tcl
+set release [file dirname $::env(RESULTS_DIR)]/base
+eco_load_design ../base/6_final.odb $release/6_final.spef
+set_dont_use $::env(DONT_USE_CELLS)
+report_eco "change before"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before [eco_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# TAPS
+# How each port of the change's logic meets the release: qn is a flop's output net, d the net on a flop's
+# D pin (read), d_new a new net onto that D pin, loads a new net that takes over the functional loads of
+# a flop's output. %d stands for the bit of a bus.
+set taps {
+  bank_valid_n           {qn    {u_oif_walk.bank_valid$_DFF_P_}}
+  bank_first_n           {qn    {u_oif_walk.bank_first$_DFF_P_}}
+  bank_context_n         {qn    {u_oif_walk.bank_context[%d]$_DFF_P_}}
+  node_valid_n           {qn    {u_oif_walk.request_valid$_DFF_P_}}
+  node_next_valid_n      {qn    {u_oif_walk.node_data[90]$_DFF_P_}}
+  node_next_limited_n    {loads {u_oif_walk.node_data[90]$_DFF_P_}}
+  counters_rst_n         {qn    {drop_counters_rst$_DFF_P_}}
+  counter_select_n       {qn    {u_mgmt_regs.cnt_sel[%d]$_DFFE_PP_}}
+  snapshot_next          {d     {u_drop_counters.snapshot[%d]$_DFF_P_}}
+  snapshot_next_limited  {d_new {u_drop_counters.snapshot[%d]$_DFF_P_}}
+  mgmt_rst_n             {qn    {mgmt_regs_rst$_DFF_P_}}
+  request_address_n      {qn    {u_mgmt_regs.request_address[%d]$_DFF_P_}}
+  request_write_n        {qn    {u_mgmt_regs.request_write$_DFF_P_}}
+  request_valid_n        {qn    {u_mgmt_regs.request_valid$_SDFF_PP0_}}
+  ack_n                  {qn    {u_mgmt_regs.ack$_SDFF_PP0_}}
+  cnt_req_n              {qn    {u_mgmt_regs.cnt_req$_SDFFE_PP0P_}}
+  cnt_ack_sync_n         {qn    {u_mgmt_regs.u_cnt_ack_sync.q$_SDFF_PP0_}}
+  ack_next               {d     {u_mgmt_regs.ack$_SDFF_PP0_}}
+  ack_next_limited       {d_new {u_mgmt_regs.ack$_SDFF_PP0_}}
+  cnt_req_next           {d     {u_mgmt_regs.cnt_req$_SDFFE_PP0P_}}
+  cnt_req_next_limited   {d_new {u_mgmt_regs.cnt_req$_SDFFE_PP0P_}}
+  cnt_sel_next           {d     {u_mgmt_regs.cnt_sel[%d]$_DFFE_PP_}}
+  cnt_sel_next_limited   {d_new {u_mgmt_regs.cnt_sel[%d]$_DFFE_PP_}}
+}
+set prefix eco1_
+
+# The database keeps the netlist's escaped brackets in its names.
+proc release_flop {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "No release flop $name."
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "[$inst getName]/$pin is not connected."
+  }
+  return $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "Net $name exists already."
+  }
+  return $net
+}
+
+# Loads of a flop output that carry the function. The scan path (an SI pin, or buffers that lead only to
+# SI pins) stays on the flop, so the chains shift as before.
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match HB* $master]} {
+    return 0
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach load [$out getITerms] {
+    if {[$load isInputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# PORT NETS
+source $::env(ECO_CELLS)
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set tap_buffers {}
+set port_nets {}
+set moved_loads 0
+foreach port $::eco_ports {
+  lassign $port name index width direction id
+  if {$name eq "clk"} {
+    set clock_id $id
+    continue
+  }
+  if {![dict exists $taps $name]} {
+    utl::error FLW 963 "No tap for port $name."
+  }
+  lassign [dict get $taps $name] kind pattern
+  set flop [release_flop [expr {$width > 1 ? [format $pattern $index] : $pattern}]]
+  switch $kind {
+    qn {
+      # A buffer beside the flop takes the change's loads, so the release's flop and its own paths see one
+      # more input only. Without it, repair sized up the tapped flops (run M's database: 35 ps of setup
+      # lost when the size was returned).
+      set net [new_net ${prefix}tap_${name}_$index]
+      set buffer [odb::dbInst_create $block $tap_master ${prefix}tap_${name}_$index]
+      [$buffer findITerm A] connect [pin_net $flop QN]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend tap_buffers $buffer
+    }
+    d {
+      set net [pin_net $flop D]
+    }
+    d_new {
+      set net [new_net ${prefix}${name}_$index]
+      set d_pin [$flop findITerm D]
+      $d_pin disconnect
+      $d_pin connect $net
+    }
+    loads {
+      set net [new_net $prefix$name]
+      foreach load [[pin_net $flop QN] getITerms] {
+        if {[$load getInst] eq $flop || ![$load isInputSignal] || [scan_only $load]} continue
+        $load disconnect
+        $load connect $net
+        incr moved_loads
+      }
+    }
+  }
+  dict set port_nets $id $net
+}
+puts "ECO CHANGE $moved_loads functional loads moved from node_data\[90\] to the limited next pointer"
+
+# CELLS
+set new_insts {}
+set new_flops {}
+foreach cell $::eco_cells {
+  lassign $cell name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 964 "No master $master_name."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 967 "Cell $name exists already."
+  }
+  lappend new_insts $inst
+  foreach {pin id} $pins {
+    if {$id eq $clock_id} {
+      lappend new_flops $inst
+      continue
+    }
+    if {![dict exists $port_nets $id]} {
+      dict set port_nets $id [new_net $prefix$id]
+    }
+    [$inst findITerm $pin] connect [dict get $port_nets $id]
+  }
+}
+puts "ECO CHANGE [llength $new_insts] cells added, [llength $new_flops] of them flops, and [llength $tap_buffers] tap buffers"
+
+# PLACES
+# Each new cell starts at the mean place of the cells that it shares nets with, repeated until the places
+# settle, with the release's cells fixed. Legalization then takes the nearest free sites.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set places {}
+set fixed_sum {0 0 0}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $before [$other_inst getName]]} {
+        lassign [inst_center $other_inst] x y
+        set fixed_sum [list [expr {[lindex $fixed_sum 0] + $x}] [expr {[lindex $fixed_sum 1] + $y}] [expr {[lindex $fixed_sum 2] + 1}]]
+      }
+    }
+  }
+}
+set start [list [expr {[lindex $fixed_sum 0] / [lindex $fixed_sum 2]}] [expr {[lindex $fixed_sum 1] / [lindex $fixed_sum 2]}]]
+foreach inst $new_insts {
+  dict set places [$inst getName] $start
+}
+for {set round 0} {$round < 60} {incr round} {
+  set next {}
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $others] == 0} continue
+      set share [expr {1.0 / [llength $others]}]
+      foreach other $others {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {[dict exists $places $other_name]} {
+          lassign [dict get $places $other_name] x y
+        } else {
+          lassign [inst_center $other_inst] x y
+          set share [expr {$share * 4}]
+        }
+        set sum_x [expr {$sum_x + $share * $x}]
+        set sum_y [expr {$sum_y + $share * $y}]
+        set weight [expr {$weight + $share}]
+      }
+    }
+    if {$weight > 0} {
+      dict set next [$inst getName] [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+    }
+  }
+  set places [dict merge $places $next]
+}
+set core [$block getCoreArea]
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {min(max(int($x - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(int($y - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+eco_legalize $before
+set displacement 0.0
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  lassign [inst_center $inst] legal_x legal_y
+  set displacement [expr {max($displacement, (abs($x - $legal_x) + abs($y - $legal_y)) / $dbu)}]
+}
+puts [format "ECO CHANGE cells legalized, largest move from the settled place %.1f um" $displacement]
+
+# CLOCK
+# The new flops hang on the nearest leaves of the ungated core tree (nets that clock eight flops or more
+# and no clock gate), at most eight more sinks a leaf, so that no leaf's slew or arrival moves far.
+set leaves {}
+foreach net [ungated_tree_nets clk] {
+  set sinks 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DFF* $master])} {
+      incr sinks
+    } elseif {[string match ICG* $master]} {
+      incr others
+    }
+  }
+  if {$sinks >= 8 && $others == 0} {
+    set driver [$net getFirstOutput]
+    lappend leaves [list $net [inst_center [$driver getInst]] 0]
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 965 "No leaf of the ungated clk tree found."
+}
+foreach flop $new_flops {
+  lassign [inst_center $flop] x y
+  set best ""
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net place added
+    if {$added >= 8} continue
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $index $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 966 "The clk leaves can take no more flops."
+  }
+  lassign [lindex $leaves [lindex $best 0]] net place added
+  [$flop findITerm CLK] connect $net
+  lset leaves [lindex $best 0] 2 [expr {$added + 1}]
+}
+set used [llength [lsearch -all -index 2 -not -exact $leaves 0]]
+puts "ECO CHANGE [llength $new_flops] flops on $used leaves of the ungated clk tree"
+global_connect
+
+# REPAIR
+# Repair buffers the change's nets and the tapped ones and adds hold buffers. It may also size a cell of
+# the release: a new size of the same width stays in place and is kept, any other returns to its size of
+# the release (dont_touch would also stop the buffering of nets that release cells load).
+report_eco "change placed"
+set placed [eco_snapshot]
+repair_design -slew_margin 20 -cap_margin 20
+# The change's paths are repaired to 20 ps, so that the route keeps them clear of the release's margin.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+set kept_sizes 0
+set returned_sizes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set master_name [lindex [dict get $before $name] 0]
+  if {[[$inst getMaster] getName] eq $master_name} continue
+  set master [[ord::get_db] findMaster $master_name]
+  if {[$master getWidth] == [[$inst getMaster] getWidth]} {
+    dict set placed $name [list [[$inst getMaster] getName] [$inst getLocation]]
+    incr kept_sizes
+  } else {
+    $inst swapMaster $master
+    incr returned_sizes
+  }
+}
+set removed 0
+foreach name [dict keys $placed] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+if {$removed} {
+  utl::error FLW 968 "Repair removed $removed cells."
+}
+puts "ECO CHANGE release cells sized by repair: $kept_sizes kept (same width), $returned_sizes returned"
+eco_legalize $placed
+report_eco "change repaired"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_change_repaired.odb
+
+# ROUTING
+# Only the nets on new or moved pins are routed again; every other wire is kept.
+set touched [eco_touched_nets $before]
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO CHANGE [dict size $touched] nets routed again"
+global_route -end_incremental
+eco_detailed_route 5_4_eco_change
+
+# FILL AND DATABASE
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_change_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_eco "change routed"
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells ${prefix}*] -filter "direction == output"] \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1
