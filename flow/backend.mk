@@ -81,11 +81,13 @@ $(BACKEND_RESULTS)/6_final.odb:
 # The command first, then the project's own checks on the same final database. Both always run; the
 # target fails if either does. The run records its figures in runs/signoff.csv, against which later runs
 # are held.
+# Engineering change 1 follows on its own configuration (flow/eco_change.mk), from the release's database.
 SIGNOFF_FLAGS ?= --record
 signoff: | $(BACKEND_RESULTS)/6_final.odb
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mvpn_disp || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # VIEWS

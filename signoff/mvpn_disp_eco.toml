@@ -1,8 +1,22 @@
 include = ["signoff/mvpn_disp.limits.toml", "signoff/mvpn_disp.power.toml"]
 # The patched sources of the engineering changes under eco/, with their own design.json, written by
-# 'make eco-sources'. [files] and [frozen] are left out until the change is made on the routed database.
+# 'make eco-sources'. The layout is the release's routed database with the change made on it
+# (flow/eco_change.mk), and the synthesis netlist is the patched RTL's.
 design = "build/eco/src/design.json"
 patience = 4
+
+[files]
+synth = "build/eco/flow/results/asap7/mvpn_disp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mvpn_disp/eco/6_final.odb"
+gds = "build/flow/results/asap7/mvpn_disp/eco/6_final.gds"
+
+# The netlist, its logic and the clock tree gain the change's cells and flops, so they are not kept. The
+# fill is taken out where the new cells go and put back around them.
+[frozen]
+start = "build/flow/results/asap7/mvpn_disp/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER*"]
+reason = "filler cells are removed before the change's cells are placed and filled in again after them"
 
 [[macro]]
 name = "fakeram_256x64"
