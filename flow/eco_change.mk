@@ -21,7 +21,7 @@ eco-logic: eco-sources
 # The change's equivalence check compares the final netlist with this one.
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_SYNTH_WORK) \
-	  VERILOG_FILES="$$(ls $(ECO_SOURCES)/rtl/*.sv | sort)" \
+	  VERILOG_FILES="$$(echo $(ECO_SOURCES)/rtl/*.sv)" \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL' synth
 
 # LAYOUT
