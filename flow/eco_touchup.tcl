@@ -40,7 +40,7 @@ if {[file exists $other_file]} {
   }
   close $channel
 }
-puts "ECO TOUCH-UP $corner: setup floor also read at $other for [dict size $other_setup] cell outputs"
+puts "ECO TOUCH-UP $corner: setup floor also read at $other for [dict size $other_setup] pins"
 
 # HOLD BY THRESHOLD VOLTAGE
 # A cell is swapped only where its output keeps 50 ps of setup slack at both corners, and one cell a path a pass,
@@ -52,6 +52,64 @@ set registers {}
 foreach register [all_registers] {
   dict set registers [get_full_name $register] 1
 }
+# CAPTURE CLOCK
+# A path with no cell to swap, such as a flop's output wired straight to the next flop's scan input, is
+# mended on its capture clock instead, where that clock runs through a delay buffer that the repair round
+# put ahead of a port registers' leaf (run N: -7.0 ps at FF behind eco_port_clock_delay_0). That buffer,
+# and then the clock buffers below it, move to the next faster threshold voltage, which takes back part of
+# the delay it was put in for, so the leaf's registers clock a few ps earlier. Every flop below the buffer
+# must then keep the setup floor at both corners.
+set faster_steps {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+proc faster_delay_buffer {capture endpoint slack pass} {
+  set clock_pin [get_pins -of_objects [get_cells $capture] -filter "is_clock"]
+  set net [get_nets -of_objects $clock_pin]
+  set buffers {}
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set buffer [get_cells -of_objects $driver]
+    set buffers [linsert $buffers 0 $buffer]
+    if {[string match eco_port_clock_delay_* [get_full_name $buffer]]} break
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==input"]]
+  }
+  if {![string match eco_port_clock_delay_* [get_full_name [lindex $buffers 0]]]} {
+    return 0
+  }
+  # the delay buffer first, then the buffers below it towards the flop
+  foreach buffer $buffers {
+    set master [get_property $buffer ref_name]
+    set faster ""
+    foreach {from to} $::faster_steps {
+      if {[string match *$from $master]} {
+        set faster [string range $master 0 end-[string length $from]]$to
+        break
+      }
+    }
+    if {$faster ne "" && [get_lib_cells -quiet */$faster] ne ""} break
+  }
+  if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+    return 0
+  }
+  set flops [get_fanout -from [get_pins -of_objects $buffer -filter "direction==output"] -endpoints_only -only_cells -flat]
+  if {[lsearch -exact [lmap flop $flops {get_full_name $flop}] $capture] < 0} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $flops -filter "direction==input && !is_clock"] {
+    set name [get_full_name $pin]
+    set here [get_property $pin slack_max]
+    if {([string is double -strict $here] && $here < $::setup_floor)
+        || ([dict exists $::other_setup $name] && [dict get $::other_setup $name] < $::setup_floor)} {
+      return 0
+    }
+  }
+  replace_cell $buffer [lindex [get_lib_cells */$faster] 0]
+  puts [format "ECO TOUCH-UP pass %d: clock %s %s to %s for %s (hold %.1f ps)" $pass [get_full_name $buffer] $master \
+    $faster $endpoint $slack]
+  return 1
+}
+
 set swaps 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set candidates {}
@@ -65,12 +123,15 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {[dict exists $registers [get_full_name $cell]]} continue
       lappend cells [list [get_full_name $cell] [get_full_name $pin]]
     }
-    lappend candidates [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [lreverse $cells]]
+    set endpoint [get_property $path endpoint]
+    lappend candidates [list [get_full_name $endpoint] [get_property $path slack] [lreverse $cells] \
+      [get_full_name [get_cells -of_objects $endpoint]]]
   }
   if {[llength $candidates] == 0} break
   set pass_swaps 0
   foreach candidate $candidates {
-    lassign $candidate endpoint slack cells
+    lassign $candidate endpoint slack cells capture
+    set swapped 0
     foreach entry $cells {
       lassign $entry cell_name pin_name
       set cell [get_cells $cell_name]
@@ -88,13 +149,17 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       replace_cell $cell [lindex [get_lib_cells */$slower] 0]
       puts [format "ECO TOUCH-UP pass %d: %s %s to %s for %s (hold %.1f ps)" $pass $cell_name $master $slower $endpoint $slack]
       incr pass_swaps
+      set swapped 1
       break
+    }
+    if {!$swapped} {
+      incr pass_swaps [faster_delay_buffer $capture $endpoint $slack $pass]
     }
   }
   incr swaps $pass_swaps
   if {$pass_swaps == 0} break
 }
-puts "ECO TOUCH-UP $swaps cells moved to a slower threshold voltage"
+puts "ECO TOUCH-UP $swaps cells moved to another threshold voltage"
 foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
   puts [format "ECO TOUCH-UP hold still failing at %s: %.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
@@ -115,7 +180,8 @@ puts "ECO TOUCH-UP $slow_pins load pins over 320 ps"
 # For the next session at the other corner, after this session's swaps.
 set channel [open $::env(RESULTS_DIR)/5_5_eco_setup_$corner.tsv w]
 set written 0
-foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+foreach pin [concat [get_pins -hierarchical * -filter "direction==output"] \
+    [get_pins -of_objects [all_registers] -filter "direction==input && !is_clock"]] {
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack]} {
     puts $channel "[get_full_name $pin]\t$slack"
@@ -123,7 +189,7 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
   }
 }
 close $channel
-puts "ECO TOUCH-UP $corner: setup slack of $written cell outputs written"
+puts "ECO TOUCH-UP $corner: setup slack of $written cell outputs and register inputs written"
 
 report_eco "touch-up after"
 if {$swaps} {
