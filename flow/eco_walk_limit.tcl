@@ -119,7 +119,7 @@ foreach port $::eco_ports {
       # more input only. Without it, repair sized up the tapped flops (run M's database: 35 ps of setup
       # lost when the size was returned).
       set net [new_net ${prefix}tap_${name}_$index]
-      set buffer [odb::dbInst_create $block $tap_master ${prefix}tap_${name}_$index]
+      set buffer [odb::dbInst_create $block $tap_master ${prefix}tap_buffer_${name}_$index]
       [$buffer findITerm A] connect [pin_net $flop QN]
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}[$flop getLocation]
