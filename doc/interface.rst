@@ -427,4 +427,4 @@ A row write that is pending when ``rst_n`` falls is performed after the clear sw
 Scan
 ----
 
-``scan_en`` high shifts every chain by one bit a clock edge. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``mgmt_clk``. Every flop but the reset synchronizers is on a chain. ``scan_en`` is 0 in functional use.
+``scan_en`` high shifts every chain by one bit a clock edge. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``mgmt_clk``. Every flop but the reset synchronizers is on a chain. From release 1.3 the 274 flops that engineering change 1 adds (the walk counts, ``limit``, the cut event and ``WALK_CUT``) are not on a chain either, and the chains are those of release 1.2. ``scan_en`` is 0 in functional use.

@@ -322,9 +322,30 @@ A change to a released block is made as an ECO on the release's routed database,
 - The change has its own sign-off configuration with the same locked limits. Its ``[frozen]`` table starts from the release's database and keeps the pins, the pin order and the outline.
 - Placement is meant to be kept as well, so the script moves and removes no cell of the release. The clock tree cannot be kept whole, because it gains the new flops as sinks.
 
-The cells added and the nets routed again are given with the change's record.
+The targets of each change are given with it, and its record shows them.
 
 Change 1, walk limit
 ^^^^^^^^^^^^^^^^^^^^
 
 Change 1 is made on release 1.2 and gives release 1.3. Software cannot rebuild an OIF list in one write, so a walk can meet a half-rebuilt list that loops, or a list left looping by a software fault. In release 1.2 such a walk replicates one packet without end and holds its context for good, and once every context is held the engine takes no more headers. The change ends every walk at 1,024 requests and counts in ``WALK_CUT`` the walks it cuts on a node with ``next_valid`` set. The behaviour at the ports is given in the interface document (*Interface of mvpn_disp*, *OIF list table* and *Register port*), and the design in *Walk limit* and *Drops and counters* above. Nothing else seen at the ports changes, and while no walk is cut, a list of up to 1,024 nodes without a loop gives the same requests in the same cycles as in release 1.2.
+
+The change's logic is mapped on its own and joins the release's netlist at flops only (``flow/eco_walk_limit.sv``). The walk station's taps are the outputs of ``bank_valid``, ``bank_first``, ``bank_context`` and ``request_valid`` (the node register's valid), each through a new buffer beside the flop, and ``node_data[90]``, whose functional loads move to the new OR gate while its scan path stays on the flop. In ``drop_counters`` and ``mgmt_regs`` the change takes the D pins of the ``snapshot`` flops and of ``ack``, ``cnt_req`` and ``cnt_sel``: a new gate in front of each pin selects the cut count or starts the counter read for 0x00B, and the release's logic ahead of it stays as it is. The 274 new flops are plain DFFHQNx1 flops off the scan chains, because stitching them in would change every chain that the tester's patterns describe. The change's logic is therefore not covered by scan.
+
+.. list-table:: Targets of change 1
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Cells of the release moved or removed
+     - none (fill aside)
+   * - Cells of the release sized
+     - only to a cell of the same width, in place
+   * - Cells added
+     - at most 1,500 (1,239 mapped cells, a buffer at each of the 28 taps, repair and hold buffers)
+   * - Nets routed again
+     - at most 1,600, every other wire kept
+   * - Kept at sign-off (``[frozen]``)
+     - pins, pin order, outline, placement
+   * - Sign-off limits
+     - those of the release, unchanged
+

@@ -10,13 +10,11 @@ synth = "build/eco/flow/results/asap7/mvpn_disp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mvpn_disp/eco/6_final.odb"
 gds = "build/flow/results/asap7/mvpn_disp/eco/6_final.gds"
 
-# The netlist, its logic and the clock tree gain the change's cells and flops, so they are not kept. The
-# fill is taken out where the new cells go and put back around them.
+# The netlist, its logic and the clock tree gain the change's cells and flops, so they are not kept, nor
+# are the base layers, where the new cells take free sites.
 [frozen]
 start = "build/flow/results/asap7/mvpn_disp/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "filler cells are removed before the change's cells are placed and filled in again after them"
 
 [[macro]]
 name = "fakeram_256x64"
