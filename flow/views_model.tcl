@@ -20,8 +20,10 @@ read_spef $::env(VIEWS_DIR)/mvpn_disp_$suffix.spef
 
 # PIN SLEWS
 # Every arc is a scalar, so the model is written for the slews that the view check's top delivers at
-# the pins (clock and data, ps).
-lassign [dict get {SS {29 20} TT {21 13} FF {16 10}} $corner] clock_slew data_slew
+# the pins (clock and data, ps). With one buffer at each clock pin the top's clock arrives sharper than at
+# the two tree roots before it (run N's views: 11.6 ps at SS and 6.7 ps at FF, against 29 and 16 ps),
+# and the SS model written for 29 ps had its block clock 7 ps late. TT lies between them, not measured.
+lassign [dict get {SS {12 20} TT {9 13} FF {7 10}} $corner] clock_slew data_slew
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -41,7 +41,7 @@ if {$view eq "flat"} {
 
 # PIN SLEWS
 # The slews that the models were written for (clock and data, ps).
-lassign [dict get {SS {29 20} FF {16 10}} $corner] clock_slew data_slew
+lassign [dict get {SS {12 20} FF {7 10}} $corner] clock_slew data_slew
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
