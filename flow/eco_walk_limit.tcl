@@ -298,6 +298,15 @@ set used [llength [lsearch -all -index 2 -not -exact $leaves 0]]
 puts "ECO CHANGE [llength $new_flops] flops on $used leaves of the ungated clk tree"
 global_connect
 
+# PARASITICS
+# The release's SPEF holds only its own nets, so the change's nets would be timed on their pin loads alone:
+# on run M's database a NAND2x1 with 28 loads passed repair and then read 40 fF and 534 ps of slew once
+# routed. Every net is therefore estimated from placement from here to the route, the clock nets on their
+# own layer as at the tree stage. The estimates run slow against extraction (release 1.2: +13.6 ps of setup
+# at global route, +53.7 routed), so repair aims at 0 ps of setup and leaves the release's paths alone.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 # REPAIR
 # Repair buffers the change's nets and the tapped ones and adds hold buffers. It may also size a cell of
 # the release: a new size of the same width stays in place and is kept, any other returns to its size of
@@ -305,8 +314,7 @@ global_connect
 report_eco "change placed"
 set placed [eco_snapshot]
 repair_design -slew_margin 20 -cap_margin 20
-# The change's paths are repaired to 20 ps, so that the route keeps them clear of the release's margin.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 set kept_sizes 0
 set returned_sizes 0
