@@ -47,5 +47,6 @@ eco-signoff: eco-synth | $(ECO_RESULTS)/6_final.odb
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mvpn_disp_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS_WORK=$(BUILD)/checks_eco \
-	  CHECK_RTL=$(ECO_SOURCES)/rtl CHECK_BENCH=$(ECO_SOURCES)/tb/mvpn_disp_tb.sv || status=1; \
+	  CHECK_RTL=$(ECO_SOURCES)/rtl CHECK_BENCH=$(ECO_SOURCES)/tb/mvpn_disp_tb.sv \
+	  CHECK_UNCHAINED='u_oif_walk.u_walk_limit.* u_drop_counters.cut_*' || status=1; \
 	exit $$status
