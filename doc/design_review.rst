@@ -157,13 +157,13 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W11
      - Expected requests of the loops in every context. Each of the 24 headers has its own handle, so the case holds 24 x 1,024 = 24,576 expected requests, and the release bench's case image has 16,384 words.
      - Serious
-     - Open. The bench image must grow, or the bench must keep one copy of the loop's requests and fill in the handle.
+     - Resolved. ``test=walk_loops`` takes no case from the model: it writes its own tables through the register port, keeps a copy of the OIF table and checks each request against the node that its walk has reached.
      - ``test=walk_loops``, loops in every context
    * - W12
      - A count that starts stale. The counts have no reset and keep the last walk's value, but ``bank_first`` sets 1 and masks ``limit``, so a stale 1,023 cannot cut a first read, and since a cut wraps the count to 0, a fault here shows only on a context whose last walk ended short of 1,024 reads, or after a random start.
      - Minor
-     - Open for the bench. Short lists should run on every context before the loops in every context.
-     - none planned
+     - Resolved in the bench. After the list of 1,023 nodes the context check runs again, so a new walk starts in the context where the last walk stopped at 1,023 reads; a per-context count fault in any of the 24 contexts fails the run (72 scratch faults, each seen to fail).
+     - ``test=walk_loops``, list of 1,023 nodes and the context checks
    * - W13
      - ``walk_drop`` in the same cycle as a cut. A dropped header never walks, so its context differs from ``node_context`` (the release RTL asserts this), ``free_next`` sets two bits that the busy map clears together, and the drop and the cut reach separate event registers.
      - None
@@ -202,13 +202,13 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W20
      - Request after last through a missed load. In the routed netlist of release 1.1 (run M's views), the ``node_data[90]`` flop drives only its QN (net ``request_data[127]``), which feeds the scan input of ``node_data[97]`` and one buffer to every functional load, and a load left on the raw QN would issue a read after the cut and free the context twice.
      - Serious
-     - Open, for the ECO script. The one gate of *Walk limit* is an OR of that QN with ``limit`` in front of the buffer, and the scan input must stay on the QN.
-     - ``test=walk_loops`` in the gate simulation of the change's netlist
+     - Resolved in the change script (``flow/eco_walk_limit.tcl``). The functional loads of the ``node_data[90]`` output move to the new OR gate, and a load that leads only to SI pins stays on the flop. On run M's and run O's databases one load moved.
+     - ``test=walk_loops`` in the change's gate simulation (sign-off ``gatesim``)
    * - W21
      - Load on the tapped flops. ``bank_valid`` also drives the issue logic's room term and the enable of the node register's clock gate, and ``bank_context`` and ``bank_first`` feed the node register, so the count select, the enable decode and the compare load nets on the walk station's paths.
      - Minor
-     - Open. The ECO should take each tap through a buffer and report the slack of the tapped flops' existing paths.
-     - The change's sign-off timing; no bench test
+     - Resolved. Each tap goes through a new BUFx4f beside the flop, and the change's repair returns any release cell that it sizes to a wider or narrower cell. A trial without the taps sized up a tapped flop and lost 35 ps of setup when the size was returned.
+     - The change's sign-off timing
    * - W22
      - ``walk_cut`` runs unregistered from the walk station to the event register in the west end of the spine, about 280 um by the floorplan, which is more than the quarter of the strip from which the bus plan lists every bus.
      - Serious
@@ -222,28 +222,28 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W24
      - Scan. The interface (*Scan*) puts every flop but the reset synchronizers on a chain, and the own scan check counted 4,322 flops on 8 chains on run L, so the 274 new flops must be stitched in, which changes the chain lengths.
      - Serious
-     - Open, needs a decision: stitch them, or name them in the interface as off the chains.
+     - Decided. The 274 flops stay off the chains, and the interface (*Scan*) says so from release 1.3. The own scan check counts them apart by name and fails on any other flop off a chain.
      - The own scan check on the change's database
    * - W25
      - The specification (*Walk limit*) says that the layout change only taps existing flops. That holds in ``oif_walk``, but the snapshot select in ``drop_counters`` and the counter-read decode in ``mgmt_regs`` are existing gates that the change replaces.
      - Minor
-     - Open, wording. The specification should name the gates that the ECO replaces.
-     - ``test=drops`` and ``test=walk_loops`` counter reads, in the gate simulation of the change's netlist
+     - Resolved. The specification (*Change 1, walk limit*) names the D pins that the change takes in ``drop_counters`` and ``mgmt_regs``.
+     - ``test=drops`` and ``test=walk_loops`` counter reads, in the change's gate simulation
    * - W26
      - The change's RTL patch, as it stood at this review, computes ``limit`` from ``node_context``, ``node_first`` and ``node_valid`` without a flop, so the 24-way count select and the compare sit on the paths from ``node_context``, where run L's worst setup path starts (+44.3 ps at SS).
      - Serious
-     - Open. The patch must count at the bank stage and register ``limit``, as *Walk limit* gives. Both forms send the same requests.
-     - No bench test can tell them apart; the change's sign-off timing
+     - Resolved. The patch counts at the bank stage and registers ``limit``, as *Walk limit* gives.
+     - No bench test can tell the two forms apart; the change's sign-off timing
    * - W27
      - Bench list. Sign-off accepts twelve bench entries and the release list is full, and the test plan asks for the twelve release runs on the patched RTL as well as two new entries.
      - Serious
-     - Open. Which two runs leave the sign-off list, and where they still run on the RTL and on the change's netlist, is not decided.
-     - none
+     - Resolved. The change's bench list keeps twelve entries: ``+test=mgmt_reset +then=both_resets`` runs two existing tests in one entry, with a reset between, and ``+test=walk_loops`` takes the freed entry. ``test=list_1024`` became a part of ``test=walk_loops``.
+     - The change's bench list (``make eco-sources``)
    * - W28
      - Run time. ``test=list_1024`` loads all 1,024 OIF rows through the register port, and the loops in every context take about 25,000 cycles, both also in the gate simulation.
      - Minor
-     - Open. Both runs must be timed against the time that the bench may take.
-     - ``test=list_1024``, ``test=walk_loops``
+     - Resolved. ``test=walk_loops`` took 3.1 s (129,139 core cycles) and the twelve runs 7.1 s together in sign-off's bench, under its 40 s.
+     - ``test=walk_loops``
    * - W29
      - The interface (*OIF list table*) and the specification (*Change 1, walk limit*) said that a list without a loop gives the same requests in the same cycles as in release 1.2, but a cut of another walk frees a context and a read slot that release 1.2 never frees, and this moves later requests.
      - Minor

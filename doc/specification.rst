@@ -188,7 +188,7 @@ Walk limit
 
 From release 1.3 every walk ends at its 1,024th request, the number of nodes in the OIF table, so a list that loops can no longer hold a walk context for good. A list without a loop has at most 1,024 nodes, and it is not cut while no row write changes it.
 
-The module ``walk_limit`` (``u_walk_limit`` in ``oif_walk``) keeps a 10-bit read count for each walk context, 240 flops at 24 contexts. It works one stage ahead of the node register, at the bank stage. When ``bank_valid`` is high, the count of ``bank_context`` is set to 1 on a first read (``bank_first``) and incremented otherwise. In the same cycle the flop ``limit`` is loaded with ``bank_valid & ~bank_first`` and a count of 1,023, so it is high while the walk's 1,024th node is in the node register. Every read at the bank stage becomes a request in the next cycle, and a walk has one read in flight at a time, so the count of a context is never read and written by two stages at once.
+The module ``walk_limit`` (``u_walk_limit`` in ``oif_walk``) keeps a 10-bit read count for each walk context, 240 flops at 24 contexts. It works one stage ahead of the node register, at the bank stage. When ``bank_valid`` is high, the count of ``bank_context`` is set to 1 on a first read (``bank_first``) and incremented otherwise, each count with its own adder. A count of 1,023 raises the context's full flag, and in the same cycle the flop ``limit`` is loaded with ``bank_valid & ~bank_first`` and the full flag of ``bank_context``, so it is high while the walk's 1,024th node is in the node register. Only the one-bit flags go through the context select, which keeps it off the adders' paths (a shared adder behind a 24-way select of the counts missed setup by 58 ps at SS in a trial on release 1.1's database). Every read at the bank stage becomes a request in the next cycle, and a walk has one read in flight at a time, so the count of a context is never read and written by two stages at once.
 
 ``limit`` joins the walk at the node's ``next_valid``. ``node_next_valid`` becomes ``node_data[90] & ~limit``, so the request's ``last`` bit, the continuing-read queue and the free pulse all treat the 1,024th node as a last node, and the context is freed on the usual path. The one-cycle event ``walk_cut`` (``node_valid & node_data[90] & limit``) goes to the counter of cut walks. The inputs of ``walk_limit`` are ``clk``, ``bank_valid``, ``bank_first`` and ``bank_context``, all outputs of flops that release 1.2 already has, and the counts load through a select without a clock gate. The count select and compare sit in front of a flop, and the node register's paths gain one gate, which follows the ``node_data[90]`` flop. The layout change therefore only taps existing flops.
 
@@ -329,7 +329,7 @@ Change 1, walk limit
 
 Change 1 is made on release 1.2 and gives release 1.3. Software cannot rebuild an OIF list in one write, so a walk can meet a half-rebuilt list that loops, or a list left looping by a software fault. In release 1.2 such a walk replicates one packet without end and holds its context for good, and once every context is held the engine takes no more headers. The change ends every walk at 1,024 requests and counts in ``WALK_CUT`` the walks it cuts on a node with ``next_valid`` set. The behaviour at the ports is given in the interface document (*Interface of mvpn_disp*, *OIF list table* and *Register port*), and the design in *Walk limit* and *Drops and counters* above. Nothing else seen at the ports changes, and while no walk is cut, a list of up to 1,024 nodes without a loop gives the same requests in the same cycles as in release 1.2.
 
-The change's logic is mapped on its own and joins the release's netlist at flops only (``flow/eco_walk_limit.sv``). The walk station's taps are the outputs of ``bank_valid``, ``bank_first``, ``bank_context`` and ``request_valid`` (the node register's valid), each through a new buffer beside the flop, and ``node_data[90]``, whose functional loads move to the new OR gate while its scan path stays on the flop. In ``drop_counters`` and ``mgmt_regs`` the change takes the D pins of the ``snapshot`` flops and of ``ack``, ``cnt_req`` and ``cnt_sel``: a new gate in front of each pin selects the cut count or starts the counter read for 0x00B, and the release's logic ahead of it stays as it is. The 274 new flops are plain DFFHQNx1 flops off the scan chains, because stitching them in would change every chain that the tester's patterns describe. The change's logic is therefore not covered by scan.
+The change's logic is mapped on its own and joins the release's netlist at flops only (``flow/eco_walk_limit.sv``). The walk station's taps are the outputs of ``bank_valid``, ``bank_first``, ``bank_context`` and ``request_valid`` (the node register's valid), each through a new buffer beside the flop, and ``node_data[90]``, whose functional loads move to the new OR gate while its scan path stays on the flop. In ``drop_counters`` and ``mgmt_regs`` the change takes the D pins of the ``snapshot`` flops and of ``ack``, ``cnt_req`` and ``cnt_sel``: a new gate in front of each pin selects the cut count or starts the counter read for 0x00B, and the release's logic ahead of it stays as it is. The 274 new flops hang on leaf buffers of their own, each driven from the parent net of the nearest leaf of the ungated tree. They are plain DFFHQNx1 flops off the scan chains, because stitching them in would change every chain that the tester's patterns describe. The change's logic is therefore not covered by scan.
 
 .. list-table:: Targets of change 1
    :header-rows: 1
@@ -341,9 +341,9 @@ The change's logic is mapped on its own and joins the release's netlist at flops
    * - Cells of the release sized
      - only to a cell of the same width, in place
    * - Cells added
-     - at most 1,500 (1,239 mapped cells, a buffer at each of the 28 taps, repair and hold buffers)
+     - at most 1,600 (1,292 mapped cells, a buffer at each of the 28 taps, the new flops' leaf buffers, repair and hold buffers)
    * - Nets routed again
-     - at most 1,600, every other wire kept
+     - at most 2,000, every other wire kept
    * - Kept at sign-off (``[frozen]``)
      - pins, pin order, outline, placement
    * - Sign-off limits

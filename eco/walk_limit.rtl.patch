@@ -134,7 +134,7 @@ diff -ruN a/rtl/oif_walk.sv b/rtl/oif_walk.sv
 diff -ruN a/rtl/walk_limit.sv b/rtl/walk_limit.sv
 --- a/rtl/walk_limit.sv
 +++ b/rtl/walk_limit.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,39 @@
 +// Read count of each walk, which marks the walk's 1,024th node.
 +module walk_limit #(
 +  parameter int WALK_CONTEXTS = 16,
@@ -150,22 +150,20 @@ diff -ruN a/rtl/walk_limit.sv b/rtl/walk_limit.sv
 +  // A list without a loop has at most the 1,024 nodes of the OIF table.
 +  localparam logic [9:0] LAST_COUNT = 10'd1023;
 +
-+  logic [9:0] counts [WALK_CONTEXTS];  // reads issued by each walk
-+  logic [9:0] count;
-+
-+  assign count = counts[bank_context];
++  logic [WALK_CONTEXTS-1:0] full;  // a walk that has issued 1,023 reads
 +
 +  // COUNTS
 +
-+  // A walk's first read sets its count, so the counts need no reset.
++  // A walk's first read sets its count, so the counts need no reset. Each count steps on its own and
++  // only its full flag goes through the context select, which keeps the select off the adders' paths.
 +  for (genvar i = 0; i < WALK_CONTEXTS; i++) begin : g_count
 +    logic [9:0] reads;
 +
 +    always_ff @(posedge clk)
 +      if (bank_valid && bank_context == CW'(i))
-+        reads <= bank_first ? 10'd1 : count + 1'b1;
++        reads <= bank_first ? 10'd1 : reads + 1'b1;
 +
-+    assign counts[i] = reads;
++    assign full[i] = reads == LAST_COUNT;
 +  end
 +
 +  // LIMIT
@@ -173,6 +171,6 @@ diff -ruN a/rtl/walk_limit.sv b/rtl/walk_limit.sv
 +  // Every read at the bank stage is the next cycle's request, and a walk has one read in
 +  // flight, so the flop marks the 1,024th node while it is in the node register.
 +  always_ff @(posedge clk)
-+    limit <= bank_valid & ~bank_first & (count == LAST_COUNT);
++    limit <= bank_valid & ~bank_first & full[bank_context];
 +
 +endmodule

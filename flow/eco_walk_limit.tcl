@@ -253,8 +253,11 @@ foreach inst $new_insts {
 puts [format "ECO CHANGE cells legalized, largest move from the settled place %.1f um" $displacement]
 
 # CLOCK
-# The new flops hang on the nearest leaves of the ungated core tree (nets that clock eight flops or more
-# and no clock gate), at most eight more sinks a leaf, so that no leaf's slew or arrival moves far.
+# The new flops get leaf buffers of their own, one for each group of flops within a 24 um square (at most
+# 20 a leaf), each driven from the parent net of the nearest leaf of the ungated clk tree with the same
+# master as that leaf, so that it sits at the leaves' level of the tree. Hanging the flops on the existing
+# leaves instead (eight more sinks a leaf at most) left clock wires of up to 43 ps and 129 ps of slew at
+# FF on run M's database, and moved the existing flops' arrivals, which broke hold on release paths.
 set leaves {}
 foreach net [ungated_tree_nets clk] {
   set sinks 0
@@ -268,34 +271,68 @@ foreach net [ungated_tree_nets clk] {
       incr others
     }
   }
-  if {$sinks >= 8 && $others == 0} {
-    set driver [$net getFirstOutput]
-    lappend leaves [list $net [inst_center [$driver getInst]] 0]
+  set driver [$net getFirstOutput]
+  if {$sinks >= 8 && $others == 0 && $driver ne "NULL"} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent ne "NULL"} {
+      lappend leaves [list $driver [inst_center [$driver getInst]] $parent]
+    }
   }
 }
 if {[llength $leaves] == 0} {
   utl::error FLW 965 "No leaf of the ungated clk tree found."
 }
+set groups {}
+set square [expr {24 * $dbu}]
 foreach flop $new_flops {
   lassign [inst_center $flop] x y
-  set best ""
-  for {set index 0} {$index < [llength $leaves]} {incr index} {
-    lassign [lindex $leaves $index] net place added
-    if {$added >= 8} continue
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $index $distance]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 966 "The clk leaves can take no more flops."
-  }
-  lassign [lindex $leaves [lindex $best 0]] net place added
-  [$flop findITerm CLK] connect $net
-  lset leaves [lindex $best 0] 2 [expr {$added + 1}]
+  dict lappend groups "[expr {int($x / $square)}] [expr {int($y / $square)}]" $flop
 }
-set used [llength [lsearch -all -index 2 -not -exact $leaves 0]]
-puts "ECO CHANGE [llength $new_flops] flops on $used leaves of the ungated clk tree"
+set leaf_count 0
+dict for {key members} $groups {
+  for {set first 0} {$first < [llength $members]} {incr first 20} {
+    set group [lrange $members $first [expr {$first + 19}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $group {
+      lassign [inst_center $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf driver place parent
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $driver $parent]
+      }
+    }
+    lassign $best distance driver parent
+    set master [[$driver getInst] getMaster]
+    set name ${prefix}clock_leaf_$leaf_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [new_net ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+      [$flop findITerm CLK] connect $net
+    }
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_count
+  }
+}
+set settled [eco_snapshot]
+foreach name [dict keys $settled] {
+  if {[string match ${prefix}clock_leaf_* $name]} {
+    dict unset settled $name
+  }
+}
+eco_legalize $settled
+puts "ECO CHANGE [llength $new_flops] flops on $leaf_count new leaves of the ungated clk tree"
 global_connect
 
 # PARASITICS
