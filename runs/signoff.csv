@@ -14,16 +14,16 @@ mvpn_disp,bench_node_gap_bank3_cycles,3
 mvpn_disp,bench_node_gap_cycles,3
 mvpn_disp,bench_node_gap_ready_low_cycles,16
 mvpn_disp,bench_node_gap_row_writes_cycles,3
-mvpn_disp,cell_area_um2,3476.43
+mvpn_disp,cell_area_um2,3472.93
 mvpn_disp,core_area_um2,42173.4
 mvpn_disp,die_area_um2,44324.7
 mvpn_disp,excepted_endpoints,887
 mvpn_disp,exceptions,12
-mvpn_disp,hold_slack_ns,0.002332
+mvpn_disp,hold_slack_ns,0.00227
 mvpn_disp,max_delays_ns,9.724
 mvpn_disp,period_ns,0.889
-mvpn_disp,power_mw,93.072
-mvpn_disp,setup_slack_ns,0.044293
+mvpn_disp,power_mw,93.1031
+mvpn_disp,setup_slack_ns,0.054255
 mvpn_disp,synth_cells,15037
 mvpn_disp,timed_endpoints,21212
-mvpn_disp,wire_length_um,308997
+mvpn_disp,wire_length_um,308946
