@@ -86,14 +86,14 @@ The row-write data is held from the copy to the acknowledge, so its path to each
 Checked and not checked
 -----------------------
 
-The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run L it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
+The floorplan check (``make floorplan-check``) holds every station register of the placed design to its zone and the flow's routing layers to M2 to M7. The setup slack of every planned stage is measured by ``make check-bus-slack``. On the placed design of the trial placement, with parasitics estimated from placement, every one of the 27 stages meets setup at SS, the worst by 188.3 ps (the (S,G) result chain from station 1). On the routed database of run O (release 1.2) it passes again, and ``make bus-routes`` counts the repeaters and the wire of every stage there (below). No check holds the repeater counts to their budget.
 
-Routed figures of run L
+Routed figures of run O
 -----------------------
 
-Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``3fe9253``). The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics, as run after whole sign-off run 5. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
+Run O is the run of release 1.2 (RTL ``bd10803``, one buffer at each clock pin, routed with the ECO stage). The slack comes from ``make check-bus-slack`` on its final database with the flow's extracted parasitics, as ``make signoff`` ran it after whole sign-off run 8. Repeaters and wire come from ``make bus-routes`` (``scripts/bus_routes.tcl``), which reads the same database. For each stage it follows the logic from the launching station's registers to the D pins of the capturing station, pairing stations as the slack check does, and counts the repeaters (cells with one input and one output) in series on each bit. The wire of the stage's nets is summed from their routed paths on each layer. Whole nets are counted with their branches to other loads, and a net shared by two stages of a bus counts once in the bus.
 
-.. list-table:: Planned bus stages, routed (run L)
+.. list-table:: Planned bus stages, routed (run O)
    :header-rows: 1
 
    * - Bus
@@ -107,79 +107,79 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair0
-     - 270.9
+     - 291.0
      - 106
      - 7
      - 400
-     - 14,855
+     - 14,851
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair1
-     - 298.5
+     - 318.2
      - 106
      - 7
      - 513
-     - 20,928
+     - 20,923
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair2
-     - 323.2
+     - 339.2
      - 106
      - 7
      - 560
-     - 22,596
+     - 22,591
    * - ``sg_index_tag``
      - e4 context_pair
      - e5 sg_pair3
-     - 287.4
+     - 313.7
      - 106
      - 9
      - 551
-     - 23,031
+     - 23,032
    * - ``sg_result_chain``
      - e7 sg_pair0
      - e8 sg_pair3
-     - 178.9
+     - 171.8
      - 12
      - 5
      - 35
-     - 4,264
+     - 4,267
    * - ``sg_result_chain``
      - e7 sg_pair1
      - e8 sg_pair3
-     - 324.2
+     - 318.1
      - 12
      - 5
      - 31
-     - 2,922
+     - 2,924
    * - ``sg_result_chain``
      - e7 sg_pair2
      - e8 sg_pair3
-     - 324.6
+     - 319.7
      - 12
      - 5
      - 20
-     - 1,849
+     - 1,851
    * - ``sg_result_chain``
      - e7 sg_pair3
      - e8 sg_pair3
-     - 328.9
+     - 321.3
      - 12
      - 4
      - 18
-     - 1,412
+     - 1,411
    * - ``context_fields``
      - e4 context_pair
      - e6 context_pair
-     - 410.0
+     - 406.1
      - 16
      - 5
      - 35
-     - 1,765
+     - 1,780
    * - ``context_fields``
      - e6 context_pair
      - e8 sg_pair3
-     - 551.7
+     - 547.8
      - 10
      - 4
      - 40
@@ -187,7 +187,7 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``handle_length``
      - e1 west
      - e2 middle_third
-     - 464.0
+     - 468.5
      - 42
      - 6
      - 161
@@ -195,39 +195,39 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``handle_length``
      - e2 middle_third
      - e3 oif_pair0
-     - 267.1
+     - 275.3
      - 864
      - 7
      - 183
-     - 8,838
+     - 8,842
    * - ``row_write``
      - e0 west
      - e1 context_pair
-     - 484.2
+     - 495.5
      - 64
-     - 5
+     - 4
      - 139
-     - 3,402
+     - 3,295
    * - ``row_write``
      - e0 west
      - e4 context_pair
-     - 484.7
+     - 512.8
      - 98
-     - 6
+     - 5
      - 214
-     - 3,133
+     - 3,137
    * - ``row_write``
      - e0 west
      - e9 oif_pair0
-     - 184.9
+     - 213.4
      - 128
-     - 10
-     - 767
-     - 40,581
+     - 9
+     - 768
+     - 40,565
    * - ``drop_events``
      - e4 context_pair
      - e10 west
-     - 680.5
+     - 681.2
      - 1
      - 3
      - 3
@@ -235,39 +235,39 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``drop_events``
      - e9 sg_pair3
      - e10 west
-     - 464.0
+     - 478.3
      - 2
      - 5
      - 10
-     - 572
+     - 567
    * - ``walk_free``
      - e13 oif_pair0
      - e14 middle_third
-     - 427.3
+     - 448.1
      - 24
      - 5
      - 69
-     - 4,244
+     - 4,250
    * - ``walk_free``
      - e14 middle_third
      - e15 west
-     - 353.8
+     - 349.6
      - 24
      - 5
      - 120
-     - 6,324
+     - 6,300
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter0
-     - 530.9
+     - 542.5
      - 1
      - 3
      - 3
-     - 155
+     - 150
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter1
-     - 607.8
+     - 613.5
      - 1
      - 2
      - 2
@@ -275,7 +275,7 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter2
-     - 651.0
+     - 653.6
      - 1
      - 1
      - 1
@@ -283,15 +283,15 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``synchronous_reset``
      - e0 quarter0
      - e1 quarter3
-     - 449.6
+     - 467.8
      - 1
      - 4
      - 4
-     - 211
+     - 202
    * - ``synchronous_reset``
      - e1 quarter0
      - e2 quarter0
-     - 622.0
+     - 622.6
      - 4
      - 2
      - 2
@@ -299,7 +299,7 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``synchronous_reset``
      - e1 quarter1
      - e2 quarter0
-     - 643.4
+     - 641.5
      - 3
      - 1
      - 1
@@ -307,7 +307,7 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``synchronous_reset``
      - e1 quarter2
      - e2 quarter0
-     - 623.7
+     - 617.6
      - 2
      - 1
      - 1
@@ -315,15 +315,15 @@ Run L (RTL ``bd10803``, routed with the ECO stage) is the run of release 1.1 (``
    * - ``synchronous_reset``
      - e1 quarter3
      - e2 quarter0
-     - 653.7
+     - 650.7
      - 2
      - 2
      - 2
      - 110
 
-Every stage meets setup at SS, the worst by 178.9 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement.
+Every stage meets setup at SS, the worst by 171.8 ps on the (S,G) result chain from station 0, against 188.3 ps on the trial placement and 178.9 ps on run L (release 1.1).
 
-.. list-table:: Planned buses, routed (run L)
+.. list-table:: Planned buses, routed (run O)
    :header-rows: 1
 
    * - Bus
@@ -341,32 +341,32 @@ Every stage meets setup at SS, the worst by 178.9 ps on the (S,G) result chain f
      - 2
      - 9
      - 730
-     - 12,692
-     - 6,875
-     - 2,902
-     - 1,454
-     - 7,919
+     - 12,557
+     - 6,836
+     - 2,937
+     - 1,494
+     - 8,013
      - 0
      - 25% (M6)
    * - ``sg_result_chain``
      - 3
      - 5
      - 45
-     - 542
-     - 1,335
-     - 242
-     - 411
-     - 2,617
+     - 541
+     - 1,340
+     - 238
+     - 413
+     - 2,621
      - 0
      - 51% (M6)
    * - ``context_fields``
      - 3
      - 5
      - 75
-     - 527
-     - 444
-     - 832
-     - 455
+     - 545
+     - 445
+     - 819
+     - 462
      - 1,185
      - 0
      - 34% (M6)
@@ -374,58 +374,58 @@ Every stage meets setup at SS, the worst by 178.9 ps on the (S,G) result chain f
      - 5
      - 7
      - 344
-     - 2,681
-     - 2,323
-     - 1,588
-     - 978
-     - 8,588
+     - 2,721
+     - 2,331
+     - 1,550
+     - 976
+     - 8,584
      - 1
      - 53% (M6)
    * - ``row_write``
      - 5
-     - 10 (8 without hold buffers)
-     - 948 and 77 hold buffers
-     - 15,251
-     - 2,904
-     - 13,820
-     - 744
-     - 9,493
+     - 9 (8 without hold buffers)
+     - 949 and 48 hold buffers
+     - 15,118
+     - 2,918
+     - 13,883
+     - 728
+     - 9,559
      - 0
-     - 22% (M6)
+     - 23% (M6)
    * - ``drop_events``
      - 4
      - 5
      - 13
      - 141
-     - 93
-     - 192
-     - 9
-     - 141
+     - 92
+     - 194
+     - 5
+     - 140
      - 0
-     - 33% (M4)
+     - 34% (M4)
    * - ``walk_free``
      - 6
      - 5
      - 189
-     - 1,781
-     - 1,559
-     - 3,236
-     - 769
-     - 3,223
+     - 1,744
+     - 1,558
+     - 3,542
+     - 753
+     - 2,953
      - 0
-     - 30% (M6)
+     - 28% (M6)
    * - ``synchronous_reset``
      - 7
      - 4
      - 13
-     - 156
-     - 222
-     - 83
-     - 60
-     - 68
+     - 149
+     - 214
+     - 81
+     - 56
+     - 74
      - 0
-     - 12% (M6)
+     - 13% (M6)
 
-- Six buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``context_fields``, ``handle_length``, ``row_write`` (also without its hold buffers) and ``drop_events``. ``walk_free`` and ``synchronous_reset`` stay within it. The deepest bit of ``sg_index_tag`` on run L, nine repeaters into station 3, has not been traced. On run H its deepest bit (seven) passed two buffers from placement repair and five wire repeaters that the flow placed in the macro channels. Every stage of the six buses keeps at least 178.9 ps of setup slack at SS.
-- On the buses planned along M6, M6 carries 12 to 53% of the wire. The share is low partly because whole nets are counted, and their local branches run on M2 and M3. ``row_write`` has more wire on M4, in the spine, than on M6 over the macros. ``drop_events``, planned on M4, has most of its wire there.
-- M7 is hardly used by any bus, and the whole design has 171 um on it (whole sign-off run 5). The vertical runs into the channels are on M3 and M5.
+- Six buses have more repeaters in series than their budget: ``sg_index_tag``, ``sg_result_chain``, ``context_fields``, ``handle_length``, ``row_write`` (also without its hold buffers) and ``drop_events``. ``walk_free`` and ``synchronous_reset`` stay within it. The deepest bit of ``sg_index_tag`` on run O, nine repeaters into station 3 as on run L, has not been traced. On run H its deepest bit (seven) passed two buffers from placement repair and five wire repeaters that the flow placed in the macro channels. Every stage of the six buses keeps at least 171.8 ps of setup slack at SS.
+- On the buses planned along M6, M6 carries 13 to 53% of the wire. The share is low partly because whole nets are counted, and their local branches run on M2 and M3. ``row_write`` has more wire on M4, in the spine, than on M6 over the macros. ``drop_events``, planned on M4, has more wire there than on any other layer.
+- M7 is hardly used by any bus, and the whole design has 85 um on it (whole sign-off run 8). The vertical runs into the channels are on M3 and M5.

@@ -16,7 +16,7 @@ The plan was reviewed before design work by readers who had no part in it and go
      - A macro clocked 40 ps after its launching register needs 103 ps of hold after launch at FF. Clock-to-output is 35 to 48 ps, so all 1,952 macro inputs miss hold by about 60 ps.
      - Blocking
      - Each macro is clocked 40 to 50 ps before its launching registers. The address stage pays and the read stage gains.
-     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). On the first routed run every macro is still ahead of its launching registers at SS and FF (``make check-clocks``). Sign-off hold fails at FF on 159 endpoints; the worst listed are header input registers, and which endpoints lie at macro inputs was not read out. Partly met: four pairs miss the window, and hold is not closed. Run H (flow ``7f28724``): the tree stage's last ``MACRO OFFSET`` lines put six (S,G) macros and two OIF macros in the window at FF (40.2 to 48.9 ps), two OIF macros at 51.6 and 52.4 ps, (S,G) station 0's pair at 57.1 and 57.6 ps and the context macros at 56.3 to 64.8 ps; ``make check-clocks`` on its routed database passes (every macro ahead at SS and FF), and whole sign-off run 2 misses hold only on four ``scan_in`` endpoints at FF (-3.6 ps), none at a macro input. Still partly met: eight macros lie outside the window. Run J (flow ``7cb04f5``): the macro taps are chosen again after the port leaves move, and the tree stage's last ``MACRO OFFSET`` lines put all 16 macros in the window at FF (40.3 to 50.0 ps). On the routed database after the ECO (``make check-clocks``, extracted parasitics) every macro is still ahead of its launching registers, 43.8 to 67.3 ps at FF and 57.0 to 107.5 ps at SS, and four lie in the window at FF (context banks 0 and 2, (S,G) station 0). Routing and the ECO's delay buffers moved the launching registers' clocks by up to 20 ps after the tree stage. Every macro pin meets setup and hold at SS and FF with room: the worst setup slack at a macro input is +310.6 ps (SS) and the worst hold slack +22.1 ps (FF), on paths from a macro's outputs +254.5 ps and +32.5 ps, and no hold buffer sits at a macro input (the tree stage's count by class). Met for hold and setup at every macro pin. The 40 to 50 ps window holds at the tree stage and not after routing, which costs nothing at the macro pins. Run L (release 1.1, the same tree as run J): after the ECO the macros are clocked 44.3 to 67.8 ps ahead of their launching registers at FF and 57.7 to 107.5 ps at SS, four of them in the window at FF, and every macro input has at least +313.4 ps of setup (SS) and +22.6 ps of hold (FF), every macro output path at least +255.5 ps of setup (SS) and +33.8 ps of hold (SS) (``make check-clocks``); whole sign-off run 5 passes. Met.
+     - The clock tree stage's macro offsets and ``make check-clocks`` on the tree of run E (frozen RTL ``bd10803``): every macro is clocked ahead of its launching registers at SS and FF. At FF the eight (S,G) macros lie in the 40 to 50 ps window (40.1 to 45.8 ps), the four context-table macros below it (23.3 to 35.4 ps) and the four OIF macros above it (54.9 to 55.8 ps), from the stage's ``MACRO OFFSET`` lines. Hold repair at the tree closed hold at the repair's 5 ps margin with 1,645 buffers (the trial tree of ``a1662fa`` needed 2,913 and the stock tree ran out at 5,327). On the first routed run every macro is still ahead of its launching registers at SS and FF (``make check-clocks``). Sign-off hold fails at FF on 159 endpoints; the worst listed are header input registers, and which endpoints lie at macro inputs was not read out. Partly met: four pairs miss the window, and hold is not closed. Run H (flow ``7f28724``): the tree stage's last ``MACRO OFFSET`` lines put six (S,G) macros and two OIF macros in the window at FF (40.2 to 48.9 ps), two OIF macros at 51.6 and 52.4 ps, (S,G) station 0's pair at 57.1 and 57.6 ps and the context macros at 56.3 to 64.8 ps; ``make check-clocks`` on its routed database passes (every macro ahead at SS and FF), and whole sign-off run 2 misses hold only on four ``scan_in`` endpoints at FF (-3.6 ps), none at a macro input. Still partly met: eight macros lie outside the window. Run J (flow ``7cb04f5``): the macro taps are chosen again after the port leaves move, and the tree stage's last ``MACRO OFFSET`` lines put all 16 macros in the window at FF (40.3 to 50.0 ps). On the routed database after the ECO (``make check-clocks``, extracted parasitics) every macro is still ahead of its launching registers, 43.8 to 67.3 ps at FF and 57.0 to 107.5 ps at SS, and four lie in the window at FF (context banks 0 and 2, (S,G) station 0). Routing and the ECO's delay buffers moved the launching registers' clocks by up to 20 ps after the tree stage. Every macro pin meets setup and hold at SS and FF with room: the worst setup slack at a macro input is +310.6 ps (SS) and the worst hold slack +22.1 ps (FF), on paths from a macro's outputs +254.5 ps and +32.5 ps, and no hold buffer sits at a macro input (the tree stage's count by class). Met for hold and setup at every macro pin. The 40 to 50 ps window holds at the tree stage and not after routing, which costs nothing at the macro pins. Run L (release 1.1, the same tree as run J): after the ECO the macros are clocked 44.3 to 67.8 ps ahead of their launching registers at FF and 57.7 to 107.5 ps at SS, four of them in the window at FF, and every macro input has at least +313.4 ps of setup (SS) and +22.6 ps of hold (FF), every macro output path at least +255.5 ps of setup (SS) and +33.8 ps of hold (SS) (``make check-clocks``); whole sign-off run 5 passes. Met. Run O (release 1.2, one buffer at each clock pin ahead of the tree): the tree stage puts all 16 macros in the window at FF (40.2 to 50.0 ps, from run N, whose databases run O repeats up to the route). After the ECO the macros are clocked 40.2 to 69.7 ps ahead of their launching registers at FF and 51.5 to 106.5 ps at SS, two of them in the window at FF ((S,G) station 0's pair at 40.2 and 40.6 ps), and every macro input has at least +321.5 ps of setup (SS) and +21.4 ps of hold (FF), every macro output path at least +260.0 ps of setup (SS) and +31.5 ps of hold (SS) (``make check-clocks``); whole sign-off run 8 passes. Met.
    * - R2
      - ``long_list_cycles_per_node`` over a whole run can never reach 1.0, because fill and drain run slower.
      - Blocking

@@ -175,5 +175,23 @@ Runs
      - not read
      - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
      - 3,476 cells (sign-off's cell area) and 19,663 macros
+   * - Run N: one buffer at each clock pin, the ECO on the sign-off constraints (`record <release_1_2.rst>`_; whole sign-off run 7)
+     - ``e8309eb``, fresh clone, ``make signoff``, default settings
+     - GDS after the ECO stage; whole sign-off run 7 (``--record``), SIGNOFF FAIL on ``slack`` alone (26 passed): one scan input -7.0 ps at FF, -2.0 ps at TT
+     - +13.6 at global route; +53.7 at sign-off
+     - 0 at sign-off
+     - +5.1 at global route (FF); -7.0 at sign-off (FF)
+     - not read
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,473 cells (sign-off's cell area) and 19,663 macros
+   * - Run O, release 1.2: the touch-up round also mends hold on a capture clock behind an ECO delay buffer (`record <release_1_2.rst>`_; whole sign-off run 8 and the release run)
+     - ``cc4f83b``, fresh clone, ``make signoff``, default settings; pulled up to ``4506a8d`` before its ECO stage
+     - GDS after the ECO stage; whole sign-off run 8 (``--record``), SIGNOFF PASS with 27 passed; release run SIGNOFF PASS (28 passed)
+     - +13.6 at global route; +54.3 at sign-off
+     - 0 at sign-off
+     - +5.1 at global route (FF); +2.3 at sign-off (FF)
+     - not read
+     - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
+     - 3,473 cells (sign-off's cell area) and 19,663 macros
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

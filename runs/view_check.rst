@@ -369,3 +369,45 @@ Run L (release 1.1)
    VIEW CHECK: FAIL 163 failures in 1092 port checks at a limit of 5 ps
 
 The cause is the lumped clock pin described above. Run M's views were not checked.
+
+Release 1.2 (runs N and O)
+--------------------------
+
+The tree stage of runs N and O puts one BUFx24 against each clock pin, so ``clk`` drives one input over 3.05 um (2.41 fF at SS, was 14.69 fF along 107 um). On run N's views, still written for 29 ps of clock slew at SS and 16 ps at FF, the check failed more widely than before, 545 of 1,092 port checks by up to 8.5 ps at SS. The top now drives one buffer input, and its clock reached the pin at 11.6 ps at SS and 6.7 ps at FF (STA of the check's flat view), so the SS model's block clock came out about 7 ps late. With the views written for 12 ps at SS, 9 ps at TT and 7 ps at FF, the check passes on run N's views and on run O's, the views of release 1.2:
+
+.. list-table:: Largest difference of any port check, model against flat (ps)
+   :header-rows: 1
+
+   * - Views
+     - SS
+     - FF
+     - Result
+   * - Run L (release 1.1), two roots at the clock pin, 29 / 16 ps
+     - 7.1
+     - 2.5
+     - FAIL, 163 of 1,092
+   * - Run N, one buffer at the pin, 29 / 16 ps
+     - 8.5
+     - 3.7
+     - FAIL, 545 of 1,092
+   * - Run O (release 1.2), one buffer at the pin, 12 / 7 ps
+     - 2.3
+     - 1.6
+     - PASS
+
+.. code-block:: text
+
+   corner link         check ports    model     flat    diff  largest
+   SS     header       setup   143     46.5     45.7    -0.9     +1.5
+   SS     header       hold    143    346.4    345.1    -1.3     -1.8
+   SS     replication  setup   130     30.9     30.9    +0.1     -2.3
+   SS     replication  hold    130    376.0    374.7    -1.3     -1.9
+   FF     header       setup   143    372.9    372.3    -0.5     -0.5
+   FF     header       hold    143    152.4    151.8    -0.6     -0.8
+   FF     replication  setup   130    411.8    410.9    -0.8     -1.6
+   FF     replication  hold    130    159.1    158.4    -0.7     -1.1
+   VIEW CHECK: PASS 1092 port checks within 5 ps
+
+The budget check at the end of ``make view-check`` times the Liberty models alone with the model SDC of their corner against the flat block with the hand-off SDC. On run O's views it passes, 1,468 port checks within 4.4 ps, and the gated outputs read lower in the model, as they must (``hdr_ready`` setup 13.9 ps lower at SS and 7.5 ps at FF).
+
+The models hold for the pin slews that they are written for. A top whose clock reaches the block's pins much slower than 12 ps at SS moves the model's clock arcs, by about 0.36 ps for each ps of slew at SS on run L's views (10.4 ps from 0 to 29 ps). The TT models are not checked.
