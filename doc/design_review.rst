@@ -212,13 +212,13 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W22
      - ``walk_cut`` runs unregistered from the walk station to the event register in the west end of the spine, about 280 um by the floorplan, which is more than the quarter of the strip from which the bus plan lists every bus.
      - Serious
-     - Open. The bus plan must list it so that the bus-slack check measures it, and the ECO must place its repeaters. On run L the drop events took up to 5 repeaters in series from the RPF gap to the counters, with 464.0 ps of setup slack at SS.
-     - The change's bus-slack check, once the bus is listed
+     - Open. The bus plan is the release's and stays frozen. In run O's change the path from a count through ``limit`` is the only setup miss (-22.7 ps at SS), and it is a clock fault (``runs/change_1.rst``); ``walk_cut`` itself was not the worst path. It is not listed in the bus plan.
+     - The change's sign-off timing (``runs/change_1.rst``)
    * - W23
      - New clock sinks. The change adds 274 flops (240 counts and ``limit`` at the walk station, 32 counter bits and an event register in the west) on existing leaves, and the clock-pin slew limit of 60 ps at TT (47.1 ps on run L) failed at 61.2 ps on ``u_oif_walk.node_data[4]`` in the first whole sign-off run.
      - Serious
-     - Open. The ECO must report clock-pin slew, skew and hold at FF with the new sinks, and it may need leaf buffers that *Engineering changes* does not provide for.
-     - The change's sign-off; no bench test
+     - Open, and it bit. The flops hang on 17 new leaf buffers, each on the parent net of the nearest release leaf. Several chose the same parent, which then drove 102 fF with 111 ps of slew, so the counts launched about 140 ps after the mean and 13 release paths lost hold at FF (-17.0 ps after the touch-up). New leaves must be placed by arrival, one or two a parent.
+     - The change's sign-off timing; the touch-up round's hold readings (``runs/change_1.rst``)
    * - W24
      - Scan. The interface (*Scan*) puts every flop but the reset synchronizers on a chain, and the own scan check counted 4,322 flops on 8 chains on run L, so the 274 new flops must be stitched in, which changes the chain lengths.
      - Serious
