@@ -68,10 +68,26 @@ Both misses come from the new clock leaves. Each new leaf buffer hangs on the pa
 
 The next step is to give the new leaves their place in the tree by the arrival they produce, not by distance: at most one or two new leaves on a parent, a parent chosen so that the new flops' arrival lies at the block's mean at SS and FF (as the tree stage chooses the macros' taps), and the release leaves' arrivals read before and after. The route among kept wires, the taps, the equivalence of the mapped logic and the placement rules held and need no change.
 
+Sign-off of the change
+----------------------
+
+``signoff run signoff/mvpn_disp_eco.toml --record`` on run O's change ended ``SIGNOFF FAIL mvpn_disp_eco``: 27 checks passed and ``slack`` failed, with setup -22.7 ps at SS (``g_count[7].reads[0]`` to ``limit``, 1 of 10,699 endpoints) and hold -17.0 ps at FF in both modes (``sg_station2_rst`` to ``u_sg_station2.bank_we[1]``, 13 of 10,558 endpoints), as the touch-up round read them. Lock, antenna, rebuilt, levels, faults and record were not applicable.
+
+- ``equiv`` passed: 4,606 registers' next states, clocks and resets, 163 outputs and 1,968 macro inputs proved equal to the synthesis of the patched RTL.
+- ``frozen`` passed: pins, pin order, outline and placement unchanged, 0 cells moved or removed, 1,426 added, 27 resized in place. It counted 2,002 nets routed again, against the script's 1,553 (the router also rerouted kept nets around the new ones) and the target of at most 2,000, which is missed by two.
+- ``bench``, ``coverage`` and ``mutants`` passed on the patched sources, and ``gatesim`` passed 24 of 24 on the change's final netlist, ``test=walk_loops`` included.
+- ``clocks``, ``electrical``, ``routing``, ``drc``, ``lvs``, ``ir``, ``power`` and the rest passed. The change's layout has 23,719 placed cells, 3,666.3 um2 of cell area (release 1.2: 3,472.9), 55.8% utilization, 321,589 um of wire and 93.77 mW on the workload (93.10).
+
+Its recorded figures were not committed to ``runs/signoff.csv``, because the layout is not signed off.
+
 Not done
 --------
 
 - The change's layout does not meet timing at SS (setup -22.7 ps) or FF (hold -17.0 ps on release paths after the touch-up), so release 1.3 is not made.
-- Sign-off of the change's configuration on run O's database, its own checks and its latency figures are given below as far as the run reached them.
+- The nets routed again (2,002 by sign-off's count) miss the target of 2,000 by two.
 - The change's logic is off the scan chains by decision, so it is not covered by scan.
-- No gate simulation of ``test=walk_loops`` on a routed netlist of the change has passed sign-off yet.
+
+Own checks on the change
+------------------------
+
+``make own-checks`` on the change's database, with the patched RTL and bench, passed 7 of 7: four-state (patched RTL and the change's netlist, 0 unknown in 2,015 samples), scan (8 chains, 4,322 flops, 537 bits, and the change's 274 flops counted off the chains), latency on the change's final netlist (first request 13 cycles against 16, node gap 3 against 4), SLVT 1.96% of 23,719 cells, utilization 55.8%, clocks at SS and FF (every macro ahead of its launching registers), and the 27 bus stages (worst +175.1 ps).

@@ -49,5 +49,6 @@ last=$(grep -v '\$finish called' "$work/run.log" | tail -n1)
 bits=$(sed -n 's/^compared \([0-9]*\) bits$/\1/p' "$work/run.log")
 [ -n "$bits" ] || result FAIL "no bit count in $work/run.log"
 unchained=$(awk '$1 == "flops" {print $8}' "$work/chains.txt")
-[ "${unchained:-0}" -eq 0 ] || flops="$flops (and $unchained flops of the change off the chains)"
-result PASS "8 chains, $flops flops, $bits bits compared"
+off=""
+[ "${unchained:-0}" -eq 0 ] || off=", $unchained flops of the change off the chains"
+result PASS "8 chains, $flops flops, $bits bits compared$off"
