@@ -193,5 +193,14 @@ Runs
      - not read
      - 0 router violations, route and ECO route; sign-off routing, DRC and LVS pass
      - 3,473 cells (sign-off's cell area) and 19,663 macros
+   * - Run O, engineering change 1 on release 1.2's database (`record <change_1.rst>`_)
+     - ``4506a8d``, in run O's ``make signoff`` after the release
+     - the change's layout (``eco`` variant); its sign-off SIGNOFF FAIL on ``slack`` alone (27 passed); own checks 7 of 7
+     - +4.5 before the route (estimated); -22.7 at sign-off
+     - -22.7 at sign-off
+     - +5.2 before the route (estimated, FF); -17.0 at sign-off (FF)
+     - not read
+     - 0 router violations among the kept wires; sign-off routing, DRC and LVS pass
+     - 3,666 cells (sign-off's cell area) and 19,663 macros
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

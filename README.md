@@ -66,7 +66,7 @@ Open:
 Change 1 ends every walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (0x00B), so a list that loops can no longer hold a walk context for good (specification, *Change 1, walk limit*; interface, *OIF list table* and *Register port*). It is made as an ECO on release 1.2: `rtl/` and `tb/` stay frozen, `eco/` holds the RTL and bench patches that `make eco-sources` applies to a copy, and `flow/eco_walk_limit.tcl` adds the change's logic to the release's routed database (`runs/change_1.rst`).
 
 - Function: the change is written into the specification, interface and test plan, reviewed (review rows W1 to W29, with the test that covers each), and the patched bench gains `test=walk_loops`. On the patched RTL, `signoff run signoff/mvpn_disp_eco.toml --only design,bench,coverage,mutants` passes: 12 bench runs, 100% of lines and branches, mutants 96.7% and 90%. CI runs it. `test=walk_loops` fails on release 1.2's RTL at the 1,024th request.
-- Layout: not signed off. In run O's `make signoff` the change added 1,426 cells to release 1.2's routed database (no release cell moved or removed), routed 1,553 nets again among the kept wires with 0 violations, and then missed setup by 22.7 ps at SS and hold by 17.0 ps at FF after the touch-up round. Both misses come from the new flops' clock leaves, which overloaded the release tree's parent nets (`runs/change_1.rst`, review W23). Placing the new leaves by the arrival they give is the next step. Release 1.3 is not made.
+- Layout: not signed off. In run O's `make signoff` the change added 1,426 cells to release 1.2's routed database (no release cell moved or removed), routed 1,553 nets again among the kept wires with 0 violations (2,002 by sign-off's count, against a target of 2,000), and then missed setup by 22.7 ps at SS and hold by 17.0 ps at FF after the touch-up round. Its sign-off (`signoff/mvpn_disp_eco.toml`) passed 27 checks and failed `slack`: `equiv` proved the layout's netlist equal to the patched RTL's synthesis, `frozen` found pins, pin order, outline and placement kept, and `gatesim` passed `test=walk_loops` on the change's netlist. The own checks passed 7 of 7 on it, with the latencies met (13 and 3 cycles). Both misses come from the new flops' clock leaves, which overloaded the release tree's parent nets (`runs/change_1.rst`, review W23). Placing the new leaves by the arrival they give is the next step. Release 1.3 is not made.
 
 ## Release 1.2
 
