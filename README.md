@@ -59,7 +59,7 @@ Open:
 - Run O pulled commits into its clone before its ECO stage (the touch-up fix and engineering change 1's scripts). Its databases up to routing equal run N's, which ran from one commit. One uninterrupted `make signoff` from a fresh clone of the final commit has not been made.
 - The TT models are written for 9 ps of clock slew, between the measured SS and FF values, and the view check does not time them.
 - The fakeram views are typical-only, so every figure that rests on the macros (their timing at SS and FF, their power) is an estimate.
-- Engineering change 1 (release 1.3) is in progress: its function is done and checked, its layout does not yet meet timing; see below.
+- Engineering change 1 (release 1.3) is in progress: its function is done and checked, its layout does not yet meet timing; see below. Because `make signoff` goes on to the change, it ends with an error after the release's own `SIGNOFF PASS` and own checks, on the change's `slack`.
 
 ## Engineering change 1 (release 1.3, in progress)
 
