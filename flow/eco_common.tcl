@@ -30,6 +30,50 @@ proc report_eco {when} {
   }
 }
 
+# CLOCK ARRIVALS
+# Every register's and macro's clock arrival (ps, midway between early and late; clock_arrival in
+# flow/cts_ports.tcl) at each corner of the session, by pin name.
+proc eco_clock_arrivals {} {
+  set arrivals {}
+  set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+  foreach corner $::env(CORNERS) {
+    foreach pin $pins {
+      dict set arrivals $corner [get_full_name $pin] [clock_arrival $pin $corner]
+    }
+  }
+  return $arrivals
+}
+
+# How the clock pins that both sets hold moved between them, at each corner: mean, spread, the largest
+# moves, and how many moved more than 2 ps.
+proc report_clock_moves {what before after} {
+  dict for {corner pins} $before {
+    set moves {}
+    dict for {pin time} $pins {
+      if {[dict exists $after $corner $pin]} {
+        lappend moves [list [expr {[dict get $after $corner $pin] - $time}] $pin]
+      }
+    }
+    if {[llength $moves] == 0} {
+      utl::error FLW 969 "No clock pin to compare at $corner."
+    }
+    set moves [lsort -real -index 0 $moves]
+    set sum 0.0
+    set over 0
+    foreach move $moves {
+      set sum [expr {$sum + [lindex $move 0]}]
+      if {abs([lindex $move 0]) > 2.0} {
+        incr over
+      }
+    }
+    puts [format "ECO CLOCK %s, %s: %d clock pins, mean move %+.2f ps, from %+.2f to %+.2f ps, %d moved more than 2 ps" \
+      $what $corner [llength $moves] [expr {$sum / [llength $moves]}] [lindex $moves 0 0] [lindex $moves end 0] $over]
+    foreach move [concat [lrange $moves 0 2] [lrange $moves end-2 end]] {
+      puts [format "ECO CLOCK   %+.2f ps %s" {*}$move]
+    }
+  }
+}
+
 # Master and location of every cell, before the edit.
 proc eco_snapshot {} {
   set before {}

@@ -10,6 +10,23 @@ set release [file dirname $::env(RESULTS_DIR)]/base
 eco_load_design ../base/6_final.odb $release/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
 report_eco "change before"
+set release_arrivals [eco_clock_arrivals]
+# Each clk leaf's registers: their mean arrival at SS against that of all clk registers, on the release.
+set leaf_times {}
+set times {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  set time [dict get $release_arrivals slow [get_full_name $pin]]
+  lappend times $time
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver ne ""} {
+    dict lappend leaf_times [get_full_name [get_cells -of_objects $driver]] $time
+  }
+}
+set release_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set leaf_offsets [dict map {leaf leaf_pins} $leaf_times {
+  expr {[tcl::mathop::+ {*}$leaf_pins] / [llength $leaf_pins] - $release_mean}
+}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -253,12 +270,23 @@ foreach inst $new_insts {
 puts [format "ECO CHANGE cells legalized, largest move from the settled place %.1f um" $displacement]
 
 # CLOCK
-# The new flops get leaf buffers of their own, one for each group of flops within a 24 um square (at most
-# 20 a leaf), each driven from the parent net of the nearest leaf of the ungated clk tree with the same
-# master as that leaf, so that it sits at the leaves' level of the tree. Hanging the flops on the existing
-# leaves instead (eight more sinks a leaf at most) left clock wires of up to 43 ps and 129 ps of slew at
-# FF on run M's database, and moved the existing flops' arrivals, which broke hold on release paths.
-set leaves {}
+# The new flops get a branch of the ungated clk tree of their own. The branch buffer stands beside the
+# tree buffer two levels above the leaves that lies nearest the new flops, on that buffer's output net,
+# with the master of the buffers one level above the leaves: it sits at their level, and a net of the
+# release's tree gains one load, next to its driver. Under it, a leaf buffer (the leaves' master) drives
+# each group of new flops: the flops within a 24 um square, taken in order of x, at most 16 a leaf. A
+# group of fewer than four flops joins the nearest new leaf with room (at most 20 sinks), or the nearest
+# release leaf whose registers clock within 10 ps of the mean at SS (not a port register's leaf, offset on
+# purpose) where that is nearer: that net gains at most three sinks, where a leaf of their own would need
+# the branch's wire to reach them.
+# Earlier trials: run O's change hung each new leaf on the parent net of the nearest release leaf: 15 of
+# its 17 leaves chose one net, whose loads went from 13 to 28 (116 fF) and whose routed wire doubled; 152
+# release registers then clocked over 10 ps later (up to 68.6 ps at SS) and hold failed at FF on 13
+# release paths (-17.0 ps at sign-off). Hanging the flops on the existing leaves (eight more sinks a leaf
+# at most) left clock wires of up to 43 ps and 129 ps of slew at FF on run M's database.
+set leaf_master ""
+set release_leaves {}
+set level_one {}
 foreach net [ungated_tree_nets clk] {
   set sinks 0
   set others 0
@@ -273,25 +301,70 @@ foreach net [ungated_tree_nets clk] {
   }
   set driver [$net getFirstOutput]
   if {$sinks >= 8 && $others == 0 && $driver ne "NULL"} {
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent ne "NULL"} {
-      lappend leaves [list $driver [inst_center [$driver getInst]] $parent]
+    set leaf_master [[$driver getInst] getMaster]
+    set leaf_name [[$driver getInst] getName]
+    if {[dict exists $leaf_offsets $leaf_name] && abs([dict get $leaf_offsets $leaf_name]) <= 10.0} {
+      lappend release_leaves [list [inst_center [$driver getInst]] $net]
+    }
+    # (the tree builder's own buffers only: not the port steps' repeaters and delay buffers)
+    set parent_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$parent_driver ne "NULL" && [string match clkbuf_* [[$parent_driver getInst] getName]]} {
+      set grand_driver [[[[$parent_driver getInst] findITerm A] getNet] getFirstOutput]
+      if {$grand_driver ne "NULL" && [string match clkbuf_* [[$grand_driver getInst] getName]]} {
+        dict set level_one [[$parent_driver getInst] getMaster] 1
+        dict set level_two [[$grand_driver getInst] getName] [$grand_driver getInst]
+      }
     }
   }
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 965 "No leaf of the ungated clk tree found."
+if {![info exists level_two] || [dict size $level_one] != 1} {
+  utl::error FLW 965 "No tree buffer two levels above the leaves of clk, or leaf parents of several masters."
 }
+proc nearest {places x y} {
+  set best ""
+  foreach entry $places {
+    lassign [lindex $entry 0] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $entry 1]]
+    }
+  }
+  return $best
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach flop $new_flops {
+  lassign [inst_center $flop] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set flops_x [expr {$sum_x / [llength $new_flops]}]
+set flops_y [expr {$sum_y / [llength $new_flops]}]
+lassign [nearest [lmap {name inst} $level_two {list [inst_center $inst] $inst}] $flops_x $flops_y] distance grand
+set branch_input [[$grand findITerm Y] getNet]
+set branch [odb::dbInst_create $block [lindex [dict keys $level_one] 0] ${prefix}clock_branch]
+set branch_net [new_net ${prefix}clock_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $branch_input
+[$branch findITerm Y] connect $branch_net
+$branch setLocation {*}[$grand getLocation]
+$branch setPlacementStatus PLACED
+puts [format "ECO CHANGE clock branch %s beside %s on net %s, %.1f um from the new flops' centre" \
+  [$branch getName] [$grand getName] [$branch_input getName] [expr {$distance / $dbu}]]
 set groups {}
 set square [expr {24 * $dbu}]
 foreach flop $new_flops {
   lassign [inst_center $flop] x y
-  dict lappend groups "[expr {int($x / $square)}] [expr {int($y / $square)}]" $flop
+  dict lappend groups "[expr {int($x / $square)}] [expr {int($y / $square)}]" [list $x $flop]
 }
 set leaf_count 0
+set hung 0
+set new_leaves {}
+set small {}
 dict for {key members} $groups {
-  for {set first 0} {$first < [llength $members]} {incr first 20} {
-    set group [lrange $members $first [expr {$first + 19}]]
+  set members [lmap member [lsort -real -index 0 $members] {lindex $member 1}]
+  for {set first 0} {$first < [llength $members]} {incr first 16} {
+    set group [lrange $members $first [expr {$first + 15}]]
     set sum_x 0.0
     set sum_y 0.0
     foreach flop $group {
@@ -301,38 +374,53 @@ dict for {key members} $groups {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf driver place parent
-      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $driver $parent]
-      }
+    if {[llength $group] < 4} {
+      lappend small [list $x $y $group]
+      continue
     }
-    lassign $best distance driver parent
-    set master [[$driver getInst] getMaster]
     set name ${prefix}clock_leaf_$leaf_count
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
     set net [new_net ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x - [$leaf_master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
     foreach flop $group {
       [$flop findITerm CLK] connect $net
     }
-    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    dict set new_leaves [$net getName] [list [list $x $y] [llength $group]]
     incr leaf_count
+  }
+}
+# The small groups: the nearest new leaf with room (20 sinks at most), or release leaf as above.
+foreach entry $small {
+  lassign $entry x y group
+  set candidates $release_leaves
+  dict for {name leaf} $new_leaves {
+    if {[lindex $leaf 1] + [llength $group] <= 20} {
+      lappend candidates [list [lindex $leaf 0] [$block findNet $name]]
+    }
+  }
+  set net [lindex [nearest $candidates $x $y] 1]
+  if {[dict exists $new_leaves [$net getName]]} {
+    lassign [dict get $new_leaves [$net getName]] place count
+    dict set new_leaves [$net getName] [list $place [expr {$count + [llength $group]}]]
+  } else {
+    incr hung [llength $group]
+  }
+  foreach flop $group {
+    [$flop findITerm CLK] connect $net
   }
 }
 set settled [eco_snapshot]
 foreach name [dict keys $settled] {
-  if {[string match ${prefix}clock_leaf_* $name]} {
+  if {[string match ${prefix}clock_* $name]} {
     dict unset settled $name
   }
 }
 eco_legalize $settled
-puts "ECO CHANGE [llength $new_flops] flops on $leaf_count new leaves of the ungated clk tree"
+puts "ECO CHANGE [expr {[llength $new_flops] - $hung}] flops on $leaf_count new leaves under the branch, $hung on release leaves"
 global_connect
 
 # PARASITICS
@@ -343,6 +431,25 @@ global_connect
 # at global route, +53.7 routed), so repair aims at 0 ps of setup and leaves the release's paths alone.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set new_flop_names {}
+foreach flop $new_flops {
+  dict set new_flop_names [$flop getName] 1
+}
+set new_clock_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+  if {[dict exists $new_flop_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+    lappend new_clock_pins $pin
+  }
+}
+if {[llength $new_clock_pins] != [llength $new_flops]} {
+  utl::error FLW 970 "[llength $new_clock_pins] clock pins found for [llength $new_flops] new flops."
+}
+foreach corner $::env(CORNERS) {
+  set mean [mean_register_arrival clk $corner]
+  set offsets [lsort -real [lmap pin $new_clock_pins {expr {[clock_arrival $pin $corner] - $mean}}]]
+  puts [format "ECO CHANGE new flops at %s, estimated: %+.1f to %+.1f ps from the mean of all registers (%.1f ps)" \
+    $corner [lindex $offsets 0] [lindex $offsets end] $mean]
+}
 
 # REPAIR
 # Repair buffers the change's nets and the tapped ones and adds hold buffers. It may also size a cell of
@@ -409,5 +516,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 report_eco "change routed"
+report_clock_moves "release registers, extracted before and after the change" $release_arrivals [eco_clock_arrivals]
 report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells ${prefix}*] -filter "direction == output"] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1
