@@ -91,11 +91,13 @@ signoff: | $(BACKEND_RESULTS)/6_final.odb
 	exit $$status
 
 # VIEWS
-views: | $(BACKEND_RESULTS)/6_final.odb
+# VIEW_RESULTS names the database's folder (the change's views come from its own, flow/eco_change.mk).
+VIEW_RESULTS ?= $(BACKEND_RESULTS)
+views: | $(VIEW_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	$(BACKEND) VIEWS_DIR=$(abspath $(VIEWS)) run RUN_SCRIPT=flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	for corner in SS TT FF; do \
 	  $(BACKEND) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner run RUN_SCRIPT=flow/views_model.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS)/mvpn_disp.gds
-	cp $(BACKEND_RESULTS)/6_final.v $(VIEWS)/mvpn_disp.v
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/mvpn_disp.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/mvpn_disp.v

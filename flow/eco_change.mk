@@ -50,3 +50,14 @@ eco-signoff: eco-synth | $(ECO_RESULTS)/6_final.odb
 	  CHECK_RTL=$(ECO_SOURCES)/rtl CHECK_BENCH=$(ECO_SOURCES)/tb/mvpn_disp_tb.sv \
 	  CHECK_UNCHAINED='u_oif_walk.u_walk_limit.* u_drop_counters.cut_*' || status=1; \
 	exit $$status
+
+# VIEWS OF THE CHANGE
+# Release 1.3's hand-off views, written from the change's database in the same way as the release's
+# (flow/backend.mk, VIEWS), into their own folder; make eco-view-check runs the view check on them.
+ECO_VIEWS = $(BUILD)/views_eco
+.PHONY: eco-views eco-view-check
+eco-views: | $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+
+eco-view-check:
+	$(MAKE) --no-print-directory view-check VIEWS=$(ECO_VIEWS) VIEW_WORK=$(BUILD)/viewtop_eco
