@@ -55,9 +55,16 @@ eco-signoff: eco-synth | $(ECO_RESULTS)/6_final.odb
 # Release 1.3's hand-off views, written from the change's database in the same way as the release's
 # (flow/backend.mk, VIEWS), into their own folder; make eco-view-check runs the view check on them.
 ECO_VIEWS = $(BUILD)/views_eco
-.PHONY: eco-views eco-view-check
+.PHONY: eco-views eco-view-check eco-cells
 eco-views: | $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
 
 eco-view-check:
 	$(MAKE) --no-print-directory view-check VIEWS=$(ECO_VIEWS) VIEW_WORK=$(BUILD)/viewtop_eco
+
+# CELL CHANGES
+# Which release cells the change resized, moved or removed, and whether any drives a clock net.
+eco-cells: | $(ECO_RESULTS)/6_final.odb
+	START=$(BACKEND_RESULTS)/6_final.odb FINAL=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/eco_cell_changes.tcl >$(BUILD)/eco_cells.log 2>&1
+	grep '^ECO CELLS' $(BUILD)/eco_cells.log
