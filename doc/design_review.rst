@@ -152,7 +152,7 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W10
      - For the same reason, three loops in release 1.2 hold the read slot for good and stop every other walk long before all contexts are held. In release 1.3 a first read can wait about 3 x 1,024 = 3,072 cycles behind three loops.
      - Minor
-     - Open, wording only. The specification (*Change 1, walk limit*) dates the 1.2 stall from the point where every context is held. The wait is allowed, because the interface bounds latency only without contention.
+     - Closed in the documents. The specification (*Change 1, walk limit*) now says that a few loops stall other walks in release 1.2 before every context is held, and that in release 1.3 a first read can wait about 1,024 cycles behind each looping walk. The wait is allowed, because the interface bounds latency only without contention.
      - ``test=walk_loops``, loops in every context (first requests in accept order); the wait is not measured
    * - W11
      - Expected requests of the loops in every context. Each of the 24 headers has its own handle, so the case holds 24 x 1,024 = 24,576 expected requests, and the release bench's case image has 16,384 words.
@@ -197,7 +197,7 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W19
      - A write to 0x00B or to any counter. ``mgmt_regs`` serves a counter write as a local access and returns 0, while *Register port* says a write acknowledge returns the value the register held, and the release script writes the counters only while they are 0, so the bench never saw this.
      - Minor
-     - Open. The interface should say that a write to a counter returns 0, as the release RTL does, unless the RTL is to change.
+     - Closed in the documents. The interface (*Register port*) now says that a write acknowledge returns 0 for the counters, as the release RTL does (``mgmt_regs`` serves a counter write as a local access, read in the RTL). No bench run writes a counter that is not 0.
      - none planned (``test=drops`` writes the drop counters at 0 and never writes 0x00B)
    * - W20
      - Request after last through a missed load. In the routed netlist of release 1.1 (run M's views), the ``node_data[90]`` flop drives only its QN (net ``request_data[127]``), which feeds the scan input of ``node_data[97]`` and one buffer to every functional load, and a load left on the raw QN would issue a read after the cut and free the context twice.
@@ -212,12 +212,12 @@ The walk limit (specification, *Engineering changes*) was reviewed before it was
    * - W22
      - ``walk_cut`` runs unregistered from the walk station to the event register in the west end of the spine, about 280 um by the floorplan, which is more than the quarter of the strip from which the bus plan lists every bus.
      - Serious
-     - Open. The bus plan is the release's and stays frozen. In run O's change the path from a count through ``limit`` is the only setup miss (-22.7 ps at SS), and it is a clock fault (``runs/change_1.rst``); ``walk_cut`` itself was not the worst path. It is not listed in the bus plan.
+     - Open. The bus plan is the release's and stays frozen, and ``walk_cut`` is not listed in it. In run O's change the only setup miss (-22.7 ps at SS) was a clock fault (``runs/change_1.rst``). In run Q the change meets setup at SS with +6.5 ps, on a path from a tapped flop to a walk count, and no path through ``walk_cut`` was the worst; its own slack was not read out.
      - The change's sign-off timing (``runs/change_1.rst``)
    * - W23
      - New clock sinks. The change adds 274 flops (240 counts and ``limit`` at the walk station, 32 counter bits and an event register in the west) on existing leaves, and the clock-pin slew limit of 60 ps at TT (47.1 ps on run L) failed at 61.2 ps on ``u_oif_walk.node_data[4]`` in the first whole sign-off run.
      - Serious
-     - Open, and it bit. The flops hang on 17 new leaf buffers, each on the parent net of the nearest release leaf. Several chose the same parent, which then drove 102 fF with 111 ps of slew, so the counts launched about 140 ps after the mean and 13 release paths lost hold at FF (-17.0 ps after the touch-up). New leaves must be placed by arrival, one or two a parent.
+     - Closed in run Q. In run O the flops hung on 17 new leaf buffers, each on the parent net of the nearest release leaf; 15 chose the same parent, which then drove 102 fF with 111 ps of slew, the counts launched about 140 ps after the mean, 152 release clock pins moved over 10 ps and 13 release paths lost hold at FF (-17.0 ps after the touch-up). The flops now hang on a branch of their own (one buffer beside the level-2 tree buffer nearest them, 17 leaves of at most 16 flops, one flop on a release leaf within 10 ps of the mean): estimated -10.9 to +13.7 ps from the mean at SS, the release's clock pins moved by at most +8.1 ps at SS and +6.3 ps at FF once routed, hold +2.2 ps at FF and the clock-pin slew 47.2 ps at TT at sign-off, which passes.
      - The change's sign-off timing; the touch-up round's hold readings (``runs/change_1.rst``)
    * - W24
      - Scan. The interface (*Scan*) puts every flop but the reset synchronizers on a chain, and the own scan check counted 4,322 flops on 8 chains on run L, so the 274 new flops must be stitched in, which changes the chain lengths.

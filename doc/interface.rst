@@ -350,7 +350,7 @@ The gap of 4 occurs when an OIF row write takes the read slot. Throughput agains
 Register port
 -------------
 
-The management master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high. At that edge it may drop ``reg_req`` or present the next request. ``reg_ack`` is high for exactly one cycle for each request, and every request made outside a management reset is acknowledged exactly once. The engine ignores ``reg_req`` for the cycle after ``reg_ack`` and samples the new request from the next edge on. A local register is acknowledged two edges after ``reg_req`` is first sampled high. A counter read crosses to the core and back, and takes about three management cycles more. On a write acknowledge, ``reg_rdata`` carries the value the register held before the write (0 for an address without a register).
+The management master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high. At that edge it may drop ``reg_req`` or present the next request. ``reg_ack`` is high for exactly one cycle for each request, and every request made outside a management reset is acknowledged exactly once. The engine ignores ``reg_req`` for the cycle after ``reg_ack`` and samples the new request from the next edge on. A local register is acknowledged two edges after ``reg_req`` is first sampled high. A counter read crosses to the core and back, and takes about three management cycles more. On a write acknowledge, ``reg_rdata`` carries the value the register held before the write, and 0 for an address without a register and for the counters, whose writes are served locally and never cross to the core.
 
 .. list-table:: registers (word addresses)
    :header-rows: 1

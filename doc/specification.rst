@@ -318,7 +318,7 @@ A change to a released block is made as an ECO on the release's routed database,
 
 - The RTL and scripts of the release stay frozen, so ``make`` still rebuilds the release as it was signed off.
 - The change is a patch under ``eco/``. ``make`` applies it to a copy of the frozen sources and leaves the sources themselves as they are.
-- The physical change is a script that starts from the release's routed database. It places the new cells in free sites near the logic they serve, hangs the new flops on existing leaves of the clock tree, and routes only the nets that changed.
+- The physical change is a script that starts from the release's routed database. It places the new cells in free sites near the logic they serve, hangs the new flops on the clock tree where their clock arrives near the mean of the release's registers without moving the release's own arrivals (on existing leaves where that holds, otherwise on a branch of their own), and routes only the nets that changed.
 - The change has its own sign-off configuration with the same locked limits. Its ``[frozen]`` table starts from the release's database and keeps the pins, the pin order and the outline.
 - Placement is meant to be kept as well, so the script moves and removes no cell of the release. The clock tree cannot be kept whole, because it gains the new flops as sinks.
 
@@ -327,9 +327,9 @@ The targets of each change are given with it, and its record shows them.
 Change 1, walk limit
 ^^^^^^^^^^^^^^^^^^^^
 
-Change 1 is made on release 1.2 and gives release 1.3. Software cannot rebuild an OIF list in one write, so a walk can meet a half-rebuilt list that loops, or a list left looping by a software fault. In release 1.2 such a walk replicates one packet without end and holds its context for good, and once every context is held the engine takes no more headers. The change ends every walk at 1,024 requests and counts in ``WALK_CUT`` the walks it cuts on a node with ``next_valid`` set. The behaviour at the ports is given in the interface document (*Interface of mvpn_disp*, *OIF list table* and *Register port*), and the design in *Walk limit* and *Drops and counters* above. Nothing else seen at the ports changes, and while no walk is cut, a list of up to 1,024 nodes without a loop gives the same requests in the same cycles as in release 1.2.
+Change 1 is made on release 1.2 and gives release 1.3. Software cannot rebuild an OIF list in one write, so a walk can meet a half-rebuilt list that loops, or a list left looping by a software fault. In release 1.2 such a walk replicates one packet without end and holds its context for good. A few such walks already share out the list reads among themselves, so that other walks stall long before every context is held (review W10: three loops take every read slot), and once every context is held the engine takes no more headers. In release 1.3 a walk cut at 1,024 requests still holds read slots while it runs, so a first read can wait about 1,024 cycles behind each looping walk ahead of it; the interface bounds latency only without contention. The change ends every walk at 1,024 requests and counts in ``WALK_CUT`` the walks it cuts on a node with ``next_valid`` set. The behaviour at the ports is given in the interface document (*Interface of mvpn_disp*, *OIF list table* and *Register port*), and the design in *Walk limit* and *Drops and counters* above. Nothing else seen at the ports changes, and while no walk is cut, a list of up to 1,024 nodes without a loop gives the same requests in the same cycles as in release 1.2.
 
-The change's logic is mapped on its own and joins the release's netlist at flops only (``flow/eco_walk_limit.sv``). The walk station's taps are the outputs of ``bank_valid``, ``bank_first``, ``bank_context`` and ``request_valid`` (the node register's valid), each through a new buffer beside the flop, and ``node_data[90]``, whose functional loads move to the new OR gate while its scan path stays on the flop. In ``drop_counters`` and ``mgmt_regs`` the change takes the D pins of the ``snapshot`` flops and of ``ack``, ``cnt_req`` and ``cnt_sel``: a new gate in front of each pin selects the cut count or starts the counter read for 0x00B, and the release's logic ahead of it stays as it is. The 274 new flops hang on leaf buffers of their own, each driven from the parent net of the nearest leaf of the ungated tree. They are plain DFFHQNx1 flops off the scan chains, because stitching them in would change every chain that the tester's patterns describe. The change's logic is therefore not covered by scan.
+The change's logic is mapped on its own and joins the release's netlist at flops only (``flow/eco_walk_limit.sv``). The walk station's taps are the outputs of ``bank_valid``, ``bank_first``, ``bank_context`` and ``request_valid`` (the node register's valid), each through a new buffer beside the flop, and ``node_data[90]``, whose functional loads move to the new OR gate while its scan path stays on the flop. In ``drop_counters`` and ``mgmt_regs`` the change takes the D pins of the ``snapshot`` flops and of ``ack``, ``cnt_req`` and ``cnt_sel``: a new gate in front of each pin selects the cut count or starts the counter read for 0x00B, and the release's logic ahead of it stays as it is. The 274 new flops hang on a branch of the ungated tree of their own: a branch buffer beside the tree buffer two levels above the leaves that lies nearest them, on its output net, drives leaf buffers of at most 16 nearby flops each, so that the release's tree gains one load next to a driver. A group of fewer than four flops joins the nearest new leaf, or a release leaf that clocks within 10 ps of the mean where that is nearer. Hanging them on the parent nets of the nearest release leaves instead moved 152 release registers' clocks by over 10 ps (``runs/change_1.rst``). They are plain DFFHQNx1 flops off the scan chains, because stitching them in would change every chain that the tester's patterns describe. The change's logic is therefore not covered by scan.
 
 .. list-table:: Targets of change 1
    :header-rows: 1
@@ -341,7 +341,7 @@ The change's logic is mapped on its own and joins the release's netlist at flops
    * - Cells of the release sized
      - only to a cell of the same width, in place
    * - Cells added
-     - at most 1,600 (1,292 mapped cells, a buffer at each of the 28 taps, the new flops' leaf buffers, repair and hold buffers)
+     - at most 1,600 (1,292 mapped cells, a buffer at each of the 28 taps, the new flops' branch and leaf buffers, repair and hold buffers)
    * - Nets routed again
      - at most 2,000, every other wire kept
    * - Kept at sign-off (``[frozen]``)

@@ -202,5 +202,23 @@ Runs
      - not read
      - 0 router violations among the kept wires; sign-off routing, DRC and LVS pass
      - 3,666 cells (sign-off's cell area) and 19,663 macros
+   * - Trial P: engineering change 1 with its clock branch, on run O's release database (`record <change_1.rst>`_)
+     - ``0e55cff``'s change scripts in a separate clone, ``make eco-layout`` at six routing threads, then ``make eco-signoff``
+     - the change's layout; its sign-off SIGNOFF PASS (28 passed); own checks 7 of 7
+     - +6.7 before the route (estimated); +6.5 at sign-off
+     - 0 at sign-off
+     - +5.3 before the route (estimated, FF); +2.2 at sign-off (FF)
+     - not read
+     - 0 router violations among the kept wires; sign-off routing, DRC and LVS pass
+     - 3,662 cells (sign-off's cell area) and 19,663 macros
+   * - Run Q, release 1.2 again and release 1.3 (`record <change_1.rst>`_)
+     - ``0e55cff``, fresh clone, ``make signoff``, default settings, no pull
+     - release 1.2 byte for byte run O's, its sign-off SIGNOFF PASS (27 passed); the change's layout, equal to trial P's, its sign-off SIGNOFF PASS (28 passed); own checks 7 of 7 on both
+     - release +54.3; change +6.7 before the route (estimated), +6.5 at sign-off
+     - 0 at sign-off
+     - release +2.3, change +2.2 at sign-off (FF)
+     - not read
+     - 0 router violations, route, ECO route and the change's route; sign-off routing, DRC and LVS pass
+     - release 3,473, change 3,662 cells (sign-off's cell area) and 19,663 macros
 
 Area is standard cells and macros as placed unless a row says otherwise. WNS is setup in ``func`` at SS (with ideal clocks before the tree, propagated after it), scan flops, clock gates, 5% derates and 27 ps uncertainty.

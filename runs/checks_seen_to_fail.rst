@@ -69,6 +69,9 @@ Each check that the project writes was run once on a bad input and failed as it 
    * - views flow (``flow/views_abstract.tcl``, ``flow/views_model.tcl``)
      - a functional SDC that drives one input only; a hand-off SDC in which every data input starts an exception
      - ``[ERROR FLW-0930] Found a driving cell on 1 of 315 inputs.``; ``[ERROR FLW-0931] The FF models were not rewritten.``
+   * - ``make eco-cells`` (a report for the change's record)
+     - a missing release database; trial P's change database against the release's placed database (``3_place.odb``) as its start
+     - ``make`` stops with error 1 and the log names the file; ``64 changes on clock tree cells`` (every tree cell of the placed database moved), 1,570 cells moved, 1 removed
    * - model self-checks
      - a broken fold and swapped first and last bits
      - the hand-worked hash and request examples fail

@@ -2,39 +2,45 @@
 
 `mvpn_disp` is the MVPN egress disposition engine of one egress pipeline of a provider-edge router. It takes parsed MPLS headers from the egress parser, pops the P2MP tunnel label (and the upstream-assigned label of an aggregate tunnel), finds the VRF and tunnel root PE in a 4-way context table, looks up (S,G) in an 8-way table, checks RPF, and walks the outgoing-interface list, sending one 128-bit replication request per list node. It is a flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), built around 16 fakeram macros in a 3.5:1 strip, with a register port on a 250 MHz management clock.
 
-![Routed mvpn_disp, run O (release 1.2), 384 x 110 um core](runs/mvpn_disp_routed.png)
+![Routed mvpn_disp, run O (release 1.2, which release 1.3 keeps but for the change's cells), 384 x 110 um core](runs/mvpn_disp_routed.png)
 
-The design is **signed off** as release 1.2 (commit `36b6752`, run O). Run O was `make signoff` from a fresh clone with an empty `build/` and the default settings, which pulled later commits before its ECO stage (see Release 1.2). Whole sign-off run 8 ended `SIGNOFF PASS` with 27 checks passed, as did the release run with `--release` (28 passed). `lock` is not applicable in a clone, which has no lock folder beside it, and `signoff run --only lock` passes in the repository. The project's own checks pass 7 of 7 on the same database, and `make view-check` passes at SS and FF with every port check of the views within 2.3 ps of flat timing. The figures below come from run O and whole sign-off run 8 (`runs/release_1_2.rst`) unless a row says otherwise. This README and the records were written after the run, at the commit that carries them.
+The design is **signed off** as release 1.3: release 1.2 with engineering change 1, which ends every OIF list walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (see *Release 1.3* below). Run Q built both from one `make signoff` in a fresh clone of `0e55cff` with an empty `build/` and the default settings, without interruption: release 1.2 again, byte for byte the database of run O, whose sign-off ended `SIGNOFF PASS` (27 passed), the own checks 7 of 7; then the change on that routed database, whose sign-off (`signoff/mvpn_disp_eco.toml`) ended `SIGNOFF PASS` (28 passed), the own checks 7 of 7 on its database. The release runs with `--release` ended `SIGNOFF PASS` for both configurations, and `make eco-view-check` passes on release 1.3's views. The figures below come from run Q's change sign-off unless a row says otherwise (`runs/change_1.rst`); release 1.2's are in `runs/release_1_2.rst`. The commits after `0e55cff` add records and the targets `eco-views`, `eco-view-check` and `eco-cells`, which `make signoff` does not run; this README was written after the run, at the commit that carries it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS | setup +54.3 ps at SS (routed, sign-off extraction, `func`); +158.5 at TT, +210.3 at FF; `shift` +493.3 at SS | whole sign-off run 8 |
-| Hold | no violation at any corner | +13.9 ps at SS, +11.4 at TT, +2.3 at FF (a scan input wired from the flop beside it, `u_oif_walk.free_pulse[12]`), both modes | whole sign-off run 8 |
-| Port registers near the mean clock arrival | within 5% of the period (44.45 ps) | 18.9 ps at worst, every corner (mean 370.6 ps at SS) | whole sign-off run 8 |
-| Clock-pin slew | at most 60 ps at TT | 47.2 ps | whole sign-off run 8 |
-| Clock pins | one cell over a short wire (own clock check, at most 10 um) | `clk` drives one BUFx24 over 3.05 um, 2.41 fF at SS (release 1.1: two tree roots over 107.03 um, 14.69 fF) | `make check-clocks` on runs M and N |
-| Slew and capacitance | 320 ps; Liberty's load limits | worst slew 282.5 ps (SS), worst load 10.1 fF of 23.04 | whole sign-off run 8 |
-| Macros ahead of their launching registers | 40 to 50 ps at FF (review R1) | all 16 in the window at the tree stage (40.2 to 50.0 ps); routed 40.2 to 69.7 ps at FF, every macro input with +21.4 ps of hold or more at FF and +321.5 ps of setup at SS | tree stage of run O; `make check-clocks` on run O |
-| Header interval | at most 2.0 cycles | 2.0 | bench `test=workload` |
-| Accept to first request | at most 16 cycles | 13 for every forwarded header (minimum, mean and maximum), RTL and final netlist | bench; `make check-latency` on run O |
-| Node gap | at most 4 cycles | 3 in every OIF bank; 4 behind an OIF row write in long lists | bench; `make check-latency` on run O |
-| Long lists | at most 1.0 cycle per node | 1.0 | bench `test=long_lists` |
-| Gate simulation | every run from random starts and all ones | 24 of 24 items pass on the synthesized and the final netlist | whole sign-off run 8 |
-| Scan | shift through every chain on the final netlist | 8 chains, 4,322 flops, 537 bits compared, pass | `make check-scan` on run O |
-| Four-state | no unknown control output after reset | 0 unknown in 2,015 samples, RTL and final netlist | `make check-fourstate` on run O |
-| Planned bus stages | meet setup at SS, routed | 27 stages, worst +171.8 ps | `make check-bus-slack` on run O |
-| SLVT share | at most 35% of cells | 2.05% of 22,293 cells | `make check-vt-share` on run O |
-| Utilization | 52% at the start | 51.9% at the frozen outline; 55.4% routed | `make place`; `make check-utilization` on run O |
-| Outline | 3.5:1, die held to 44,324.7 um2 | core 383.778 x 109.890 um, die 388.098 x 114.210 um (44,324.7 um2) | whole sign-off run 8 (goal) |
-| Cells | about 23,000 placed, at most 46,000 | 15,037 synthesized, 22,293 placed and routed | whole sign-off run 8 |
-| Routing, DRC, LVS | clean | pass (0 router violations) | whole sign-off run 8 |
-| Static IR drop | at most 3% per rail | 2.197% (15.4 mV) with the bumps as sources | whole sign-off run 8 |
-| Power | recorded | 93.10 mW on the bench workload (86.5 mW of it in the macros, an estimate from their typical-only views) | whole sign-off run 8 |
-| Mutants | 85% and 70% | 96.7% (29 of 30) and 90% (18 of 20) | whole sign-off run 8, CI |
-| Coverage | 90% lines and branches | 100% and 100% | whole sign-off run 8, CI |
-| Views at a top | model and flat timing within 5 ps at the ports | pass: 1,092 port checks within 2.3 ps at SS and 1.6 ps at FF; the model SDC's budgets within 4.4 ps of the hand-off SDC's at 1,468 port checks | `make view-check` on run O's views |
+| Core clock | 889 ps at SS | setup +6.5 ps at SS (routed, sign-off extraction, `func`; a walk count of the change); +155.8 at TT, +207.0 at FF; `shift` +413.9 at SS. Release 1.2: +54.3 / +158.5 / +210.3 | run Q, change sign-off |
+| Hold | no violation at any corner | +13.9 ps at SS, +11.3 at TT, +2.2 at FF (a scan input wired from the flop beside it, `u_ctx_lookup.carry_context[3]`; release 1.2's worst was +2.3 on `u_oif_walk.free_pulse[12]`), both modes | run Q, change sign-off |
+| Port registers near the mean clock arrival | within 5% of the period (44.45 ps) | 21.0 ps at worst, every corner (mean 372.9 ps at SS; release 1.2: 18.9) | run Q, change sign-off |
+| Clock-pin slew | at most 60 ps at TT | 47.2 ps | run Q, change sign-off |
+| Clock pins | one cell over a short wire (own clock check, at most 10 um) | `clk` drives one BUFx24 over 3.05 um, 2.41 fF at SS | own checks on run Q's change |
+| Slew and capacitance | 320 ps; Liberty's load limits | worst slew 282.7 ps (SS), worst load 10.15 fF of 23.04 | run Q, change sign-off |
+| Macros ahead of their launching registers | 40 to 50 ps at FF (review R1) | all 16 ahead: 40.8 to 70.0 ps at FF; every macro input with +21.8 ps of hold or more at FF and +321.2 ps of setup at SS | own checks on run Q's change (`check-clocks`) |
+| Header interval | at most 2.0 cycles | 2.0 | patched bench `test=workload` |
+| Accept to first request | at most 16 cycles | 13 for every forwarded header, patched RTL and the change's final netlist | patched bench; `check-latency` on run Q's change |
+| Node gap | at most 4 cycles | 3 in every OIF bank; 4 behind an OIF row write in long lists | patched bench; `check-latency` on run Q's change |
+| Long lists | at most 1.0 cycle per node | 1.0 | patched bench `test=long_lists` |
+| Walk limit (change 1) | no walk over 1,024 requests; `last` on the 1,024th; cut walks counted in `WALK_CUT` | pass: loops of one node, back to the head, with `rep_ready` low, in all 24 contexts, row writes into the loop, lists of 1,024 and 1,023 nodes | patched bench `test=walk_loops`; gate simulation of the change's netlist |
+| Gate simulation | every run from random starts and all ones | 24 of 24 items pass on the patched synthesis and the change's final netlist | run Q, change sign-off |
+| Equivalence | the layout's netlist equals the patched RTL's synthesis | 4,606 registers, outputs and macro inputs proved | run Q, change sign-off (`equiv`) |
+| Scan | shift through every chain on the final netlist | 8 chains, 4,322 flops, 537 bits compared, pass; the change's 274 flops are off the chains by decision | own checks on run Q's change |
+| Four-state | no unknown control output after reset | 0 unknown in 2,015 samples, patched RTL and the change's final netlist | own checks on run Q's change |
+| Planned bus stages | meet setup at SS, routed | 27 stages, worst +172.5 ps | own checks on run Q's change |
+| SLVT share | at most 35% of cells | 1.94% of 23,659 cells | own checks on run Q's change |
+| Utilization | 52% at the start | 51.9% at the frozen outline; 55.8% routed | `make place`; own checks on run Q's change |
+| Outline | 3.5:1, die held to 44,324.7 um2 | core 383.778 x 109.890 um, die 388.098 x 114.210 um (44,324.7 um2) | run Q, change sign-off (goal) |
+| Cells | about 23,000 placed, at most 46,000 | 16,621 synthesized (patched RTL), 23,659 placed and routed (release 1.2: 22,293) | run Q, change sign-off |
+| Change 1: cells added | at most 1,600 | 1,366 (1,292 mapped, 28 tap buffers, 1 branch and 17 leaf buffers, 26 repair and 2 hold buffers) | run Q, change sign-off (`frozen`) |
+| Change 1: release cells | none moved or removed; sized only in place | 0 moved, 0 removed, 8 logic cells moved to another threshold voltage in place; none of the 627 clock tree cells changed | `frozen`; `make eco-cells` on run Q |
+| Change 1: nets routed again | at most 2,000 | 1,879 by sign-off's count (1,439 by the script) | run Q, change sign-off (`frozen`) |
+| Change 1: kept | pins, pin order, outline, placement | all four unchanged | run Q, change sign-off (`frozen`) |
+| Routing, DRC, LVS | clean | pass (0 router violations) | run Q, change sign-off |
+| Static IR drop | at most 3% per rail | 2.214% (15.5 mV) with the bumps as sources (release 1.2: 2.197%) | run Q, change sign-off |
+| Power | recorded | 93.75 mW on the patched bench's workload (86.5 mW of it in the macros, an estimate from their typical-only views; release 1.2: 93.10) | run Q, change sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30) and 90% (18 of 20), patched RTL | run Q, change sign-off; CI |
+| Coverage | 90% lines and branches | 100% and 100%, patched RTL | run Q, change sign-off; CI |
+| Views at a top | model and flat timing within 5 ps at the ports | pass on release 1.3's views: 1,092 port checks within 2.3 ps at SS and 1.6 ps at FF; the model SDC's budgets within 4.4 ps of the hand-off SDC's at 1,468 port checks (`hdr_ready`, a gated output, 13.5 ps pessimistic in the model at SS) | `make eco-view-check` on run Q |
 
 The plan's first estimate was 50,000 placed cells. The first synthesis at `WALK_CONTEXTS` = 24, the top of its accepted range, gave about 14,500 cells, and no accepted value comes near the estimate, so the planned size is corrected to about 23,000 placed cells, with a limit of 46,000 (see the specification, *Throughput*). Nothing was added to reach a size.
 
@@ -52,25 +58,49 @@ Closed:
 - Slew: repair at placement and global route aims 20% under the limits and puts a repeater at least every 80 um, and the ECO splits a net whose far loads are over 256 ps on the extracted route. Worst slew 282.5 ps.
 - Macro clocks: all 16 macros in the 40 to 50 ps window at the tree stage, and every macro pin meets setup and hold at SS and FF after routing (review R1).
 - Routing, DRC, LVS, IR drop, integration notes (`doc/integration.rst`), pin table and bus-route figures, latency measurements in the specification.
+- Engineering change 1 (release 1.3): function, review, patched bench, layout on release 1.2's routed database with its clock branch, its own sign-off and own checks, all from one `make signoff` (run Q). Review row W23 (the new flops' clock) is closed by the clock branch, and W10 and W19 in the documents.
+- One uninterrupted `make signoff` from a fresh clone: run Q, of `0e55cff`, for release 1.2 and the change.
 
 Open:
 
-- Hold at FF has 2.3 ps on one scan input, under the touch-up round's 3 ps margin: the round took every clock buffer behind the ECO's delay buffer to SLVT and has nothing left to swap. The ECO stage's repair times the delay buffers it adds on estimated nets and repairs to 5 ps, and the route moved this path by about 12 ps. Estimating the new clock nets, or a larger hold margin behind those buffers, would close it at its cause. Hold at TT is not read by the flow (sign-off's +11.4 ps).
-- Run O pulled commits into its clone before its ECO stage (the touch-up fix and engineering change 1's scripts). Its databases up to routing equal run N's, which ran from one commit. One uninterrupted `make signoff` from a fresh clone of the final commit has not been made.
+- Hold at FF is under the touch-up round's 3 ps margin in both releases, on scan inputs wired straight from the flop beside them, with no cell on the path to swap: release 1.3 +2.2 ps (`u_ctx_lookup.way_root_pe[1][5]` to `carry_context[3]`), release 1.2 +2.3 ps (`u_oif_walk.free_pulse[12]`, where the release ECO's repair timed its new clock delay buffer on estimated nets and the route moved the path by about 12 ps). Hold at TT is not read by the flow (sign-off's +11.3 ps).
+- Release 1.3's setup at SS is met with +6.5 ps only, on a path from a tapped release flop through the change's count select to a walk count; the change's repair aimed at 0 ps on estimates, and the route kept it.
 - The TT models are written for 9 ps of clock slew, between the measured SS and FF values, and the view check does not time them.
 - The fakeram views are typical-only, so every figure that rests on the macros (their timing at SS and FF, their power) is an estimate.
-- Engineering change 1 (release 1.3) is in progress: its function is done and checked, its layout does not yet meet timing; see below. Because `make signoff` goes on to the change, it ends with an error after the release's own `SIGNOFF PASS` and own checks, on the change's `slack`.
+- Review rows W7, W18 and W22 stay open with their reasons (`doc/design_review.rst`); the change's logic is off the scan chains by decision, so scan does not cover it.
+- `duplicates` lists two same-shape blocks in `flow/eco_walk_limit.tcl` (the mean place of a set of flops, twice); they stay as run Q ran them. Earlier rows (the view budget compare and the port lists) stay as listed before.
 
-## Engineering change 1 (release 1.3, in progress)
+## Release 1.3: engineering change 1
+
+Release 1.3 is the commit that carries this README, with release 1.2's RTL `bd10803` and the patches under `eco/`. Run Q ran `make signoff` on `0e55cff`; the commits after it add the records and the targets `eco-views`, `eco-view-check` and `eco-cells`, and change no step that `make signoff` runs.
 
 Change 1 ends every walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (0x00B), so a list that loops can no longer hold a walk context for good (specification, *Change 1, walk limit*; interface, *OIF list table* and *Register port*). It is made as an ECO on release 1.2: `rtl/` and `tb/` stay frozen, `eco/` holds the RTL and bench patches that `make eco-sources` applies to a copy, and `flow/eco_walk_limit.tcl` adds the change's logic to the release's routed database (`runs/change_1.rst`).
 
-- Function: the change is written into the specification, interface and test plan, reviewed (review rows W1 to W29, with the test that covers each), and the patched bench gains `test=walk_loops`. On the patched RTL, `signoff run signoff/mvpn_disp_eco.toml --only design,bench,coverage,mutants` passes: 12 bench runs, 100% of lines and branches, mutants 96.7% and 90%. CI runs it. `test=walk_loops` fails on release 1.2's RTL at the 1,024th request.
-- Layout: not signed off. In run O's `make signoff` the change added 1,426 cells to release 1.2's routed database (no release cell moved or removed), routed 1,553 nets again among the kept wires with 0 violations (2,002 by sign-off's count, against a target of 2,000), and then missed setup by 22.7 ps at SS and hold by 17.0 ps at FF after the touch-up round. Its sign-off (`signoff/mvpn_disp_eco.toml`) passed 27 checks and failed `slack`: `equiv` proved the layout's netlist equal to the patched RTL's synthesis, `frozen` found pins, pin order, outline and placement kept, and `gatesim` passed `test=walk_loops` on the change's netlist. The own checks passed 7 of 7 on it, with the latencies met (13 and 3 cycles). Both misses come from the new flops' clock leaves, which overloaded the release tree's parent nets (`runs/change_1.rst`, review W23). Placing the new leaves by the arrival they give is the next step. Release 1.3 is not made.
+- Function: the change is written into the specification, interface and test plan, reviewed (review rows W1 to W29, with the test that covers each), and the patched bench gains `test=walk_loops`. On the patched RTL the change's sign-off passes design, 12 bench runs, 100% of lines and branches and mutants 96.7% and 90%; CI runs the same. `test=walk_loops` fails on release 1.2's RTL at the 1,024th request.
+- Layout: the change's logic is mapped on its own and joined to the release's flops through tap buffers; its cells are placed near the logic they serve with every release cell locked; the 274 new flops hang on a clock branch of their own, one buffer beside the level-2 tree buffer nearest them and 17 leaves under it; only the touched nets are routed again, among the kept wires (0 violations in 35 min at 12 threads); then the release's touch-up round and finish. The release's 4,348 clock pins moved by -0.4 to +8.1 ps at SS and -0.3 to +6.3 ps at FF (extracted before and after). Run O's first form, with the new leaves on the release's leaf parents, had moved 152 of them by over 10 ps and failed hold at FF by 17.0 ps.
+- Kept (sign-off's `frozen` against release 1.2's database): pins, pin order, outline and placement; 0 cells moved or removed; 1,366 added; 8 release cells resized in place (threshold voltage only); 1,879 nets routed again. `clock_tree` is left out of `keep` because the tree gains the new flops as sinks; `make eco-cells` shows that none of its 627 cells was moved or resized.
+- Sign-off: `signoff run signoff/mvpn_disp_eco.toml --record` in run Q ended `SIGNOFF PASS mvpn_disp_eco: 28 passed`; the release run with `--release` on the same clone afterwards, `SIGNOFF PASS mvpn_disp_eco: 29 passed` (release 1.2's, `SIGNOFF PASS mvpn_disp: 28 passed`). The own checks pass 7 of 7 on the change's database, with the latencies met on its final netlist (13 and 3 cycles).
+- Views: `make eco-views` writes release 1.3's hand-off views into `build/views_eco` as the release's are written, and `make eco-view-check` passes on them (figures in the table above).
+
+Before and after, from the two sign-offs of run Q:
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Placed cells | 22,293 | 23,659 |
+| Cell area | 3,472.9 um2 | 3,662.2 um2 |
+| Utilization | 55.4% | 55.8% |
+| Setup at SS / FF | +54.3 / +210.3 ps | +6.5 / +207.0 ps |
+| Hold at SS / FF | +13.9 / +2.3 ps | +13.9 / +2.2 ps |
+| Worst slew (SS) | 282.5 ps | 282.7 ps |
+| Clock-pin slew (TT) | 47.2 ps | 47.2 ps |
+| Port skew | 18.9 ps | 21.0 ps |
+| Wire | 308,946 um | 321,369 um |
+| IR drop | 2.197% | 2.214% |
+| Power (workload) | 93.10 mW | 93.75 mW |
 
 ## Release 1.2
 
-Release 1.2 is commit `36b6752` (RTL `bd10803`). Run O built it: a fresh clone of `cc4f83b` with an empty `build/` ran `make signoff` with the default settings, and pulled the commits up to `4506a8d` before its ECO stage began. Of those, only `edfed75` (the touch-up round) changes a stage of the release. Its databases up to the filled route are byte for byte those of run N, which ran from `e8309eb` alone and ended `SIGNOFF FAIL` on one hold path at FF and TT (`runs/release_1_2.rst`). Whole sign-off run 8 ended `SIGNOFF PASS` (27 passed), the release run `SIGNOFF PASS` (28 passed), the own checks 7 of 7, and `make` then built the views into `build/views`: GDS, LEF abstract, netlist, hand-off SDC, model SDC, late and early Liberty models and SPEF for SS, TT and FF, each corner in a session of its own. `make view-check` passed on them. `36b6752` adds the records of run O to the commits that it ran.
+Release 1.2, the previous release, is commit `36b6752` (RTL `bd10803`). Run O built it: a fresh clone of `cc4f83b` with an empty `build/` ran `make signoff` with the default settings, and pulled the commits up to `4506a8d` before its ECO stage began. Of those, only `edfed75` (the touch-up round) changes a stage of the release. Its databases up to the filled route are byte for byte those of run N, which ran from `e8309eb` alone and ended `SIGNOFF FAIL` on one hold path at FF and TT (`runs/release_1_2.rst`). Whole sign-off run 8 ended `SIGNOFF PASS` (27 passed), the release run `SIGNOFF PASS` (28 passed), the own checks 7 of 7, and `make` then built the views into `build/views`: GDS, LEF abstract, netlist, hand-off SDC, model SDC, late and early Liberty models and SPEF for SS, TT and FF, each corner in a session of its own. `make view-check` passed on them. `36b6752` adds the records of run O to the commits that it ran.
 
 Release 1.1 (`3fe9253`, run L) was the previous release. It was signed off with the view check failing at SS (163 of 1,092 port checks, up to 7.1 ps) and with the ECO stage reading other port-budget references than sign-off. Release 1.0 (`7cb04f5`, run J) was not signed off: hold -2.3 ps at FF and slew 320.8 ps at FF (`runs/closure_run_i.rst`, `runs/signoff_run4.rst`).
 
@@ -97,6 +127,7 @@ The project needs the machine's `signoff` command (version 1.6d was used), OpenR
 | `make view-check` | The views in a small top: the Liberty models against the flat netlist and SPEF at SS and FF, then `make view-budgets`, the models with their model SDC against the flat block with the hand-off SDC |
 | `make eco-sources`, `make eco-bench` | The patched copy of the frozen sources in `build/eco/src`, and its design, bench, coverage and mutants through `signoff/mvpn_disp_eco.toml` |
 | `make eco-synth`, `make eco-logic`, `make eco-layout`, `make eco-signoff` | Engineering change 1: synthesis of the patched RTL, the change's logic mapped on its own, the change on the release's routed database (the `eco` variant), and its sign-off and own checks |
+| `make eco-views`, `make eco-view-check`, `make eco-cells` | Release 1.3's hand-off views in `build/views_eco` and the view check on them; the release cells that the change resized, moved or removed, clock tree cells marked |
 | `make pin-table`, `make bus-routes` | The pin table of the integration notes from the LEF abstract, and the bus plan's routed figures from the final database |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
