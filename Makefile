@@ -52,7 +52,10 @@ power-sources: | build/flow/results/asap7/mvpn_disp/base/2_floorplan.odb
 # Cells are drawn only at full width, so the picture is taken wide and scaled down.
 IMAGE_ODB ?= build/flow/results/asap7/mvpn_disp/base/3_place.odb
 IMAGE_PNG ?= runs/mvpn_disp_placed.png
+# The picture is taken by OpenROAD directly, offscreen: run through the flow's run target, save_image wrote
+# nothing and reported nothing, so the wide picture is removed first and a stale one is never scaled.
 image:
-	IMAGE_ODB=$(IMAGE_ODB) IMAGE_WIDTH=2400 IMAGE_PNG=$(abspath build/layout_wide.png) \
-	  $(ORFS) run RUN_SCRIPT=scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	rm -f build/layout_wide.png
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_WIDTH=2400 IMAGE_PNG=$(abspath build/layout_wide.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
 	convert build/layout_wide.png -resize 1200x $(IMAGE_PNG)

@@ -2,7 +2,7 @@
 
 `mvpn_disp` is the MVPN egress disposition engine of one egress pipeline of a provider-edge router. It takes parsed MPLS headers from the egress parser, pops the P2MP tunnel label (and the upstream-assigned label of an aggregate tunnel), finds the VRF and tunnel root PE in a 4-way context table, looks up (S,G) in an 8-way table, checks RPF, and walks the outgoing-interface list, sending one 128-bit replication request per list node. It is a flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), built around 16 fakeram macros in a 3.5:1 strip, with a register port on a 250 MHz management clock.
 
-![Routed mvpn_disp, run O (release 1.2, which release 1.3 keeps but for the change's cells), 384 x 110 um core](runs/mvpn_disp_routed.png)
+![Routed mvpn_disp, release 1.3 (run Q's change database), 384 x 110 um core: cells and macros, with signal wires, fill and decap left out of the picture](runs/mvpn_disp_routed.png)
 
 The design is **signed off** as release 1.3: release 1.2 with engineering change 1, which ends every OIF list walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (see *Release 1.3* below). Run Q built both from one `make signoff` in a fresh clone of `0e55cff` with an empty `build/` and the default settings, without interruption: release 1.2 again, byte for byte the database of run O, whose sign-off ended `SIGNOFF PASS` (27 passed), the own checks 7 of 7; then the change on that routed database, whose sign-off (`signoff/mvpn_disp_eco.toml`) ended `SIGNOFF PASS` (28 passed), the own checks 7 of 7 on its database. The release runs with `--release` ended `SIGNOFF PASS` for both configurations, and `make eco-view-check` passes on release 1.3's views. The figures below come from run Q's change sign-off unless a row says otherwise (`runs/change_1.rst`); release 1.2's are in `runs/release_1_2.rst`. The commits after `0e55cff` add records and the targets `eco-views`, `eco-view-check` and `eco-cells`, which `make signoff` does not run; this README was written after the run, at the commit that carries it.
 
@@ -60,6 +60,7 @@ Closed:
 - Routing, DRC, LVS, IR drop, integration notes (`doc/integration.rst`), pin table and bus-route figures, latency measurements in the specification.
 - Engineering change 1 (release 1.3): function, review, patched bench, layout on release 1.2's routed database with its clock branch, its own sign-off and own checks, all from one `make signoff` (run Q). Review row W23 (the new flops' clock) is closed by the clock branch, and W10 and W19 in the documents.
 - One uninterrupted `make signoff` from a fresh clone: run Q, of `0e55cff`, for release 1.2 and the change.
+- Layout picture: the routed picture committed with release 1.2's records (`8a99b9c`) was not run O's. Through the flow's run target `save_image` wrote nothing and said nothing, and `make image` scaled an older wide picture left in `build/`; which run that was is not known (it has no M7 straps). The target now runs OpenROAD offscreen itself and removes the old picture first, and `runs/mvpn_disp_routed.png` is run Q's release 1.3.
 
 Open:
 
@@ -122,7 +123,7 @@ The project needs the machine's `signoff` command (version 1.6d was used), OpenR
 | `make own-checks` | The project's own checks on the final database |
 | `make power-sources` | Regenerates the `[power]` sources from the floorplan |
 | `make cases` | Regenerates `tests/cases` from the model |
-| `make image` | The layout picture in `runs/` |
+| `make image` | The layout picture in `runs/` (`IMAGE_ODB`, `IMAGE_PNG`), made by OpenROAD offscreen |
 | `make bench-contexts-11` | The bench's workload and long-list runs at `WALK_CONTEXTS` = 11 (not in CI) |
 | `make view-check` | The views in a small top: the Liberty models against the flat netlist and SPEF at SS and FF, then `make view-budgets`, the models with their model SDC against the flat block with the hand-off SDC |
 | `make eco-sources`, `make eco-bench` | The patched copy of the frozen sources in `build/eco/src`, and its design, bench, coverage and mutants through `signoff/mvpn_disp_eco.toml` |
