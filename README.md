@@ -4,7 +4,7 @@
 
 ![Routed mvpn_disp, release 1.3 (run Q's change database), 384 x 110 um core: cells and macros, with signal wires, fill and decap left out of the picture](runs/mvpn_disp_routed.png)
 
-The design is **signed off** as release 1.3: release 1.2 with engineering change 1, which ends every OIF list walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (see *Release 1.3* below). Run Q built both from one `make signoff` in a fresh clone of `0e55cff` with an empty `build/` and the default settings, without interruption: release 1.2 again, byte for byte the database of run O, whose sign-off ended `SIGNOFF PASS` (27 passed), the own checks 7 of 7; then the change on that routed database, whose sign-off (`signoff/mvpn_disp_eco.toml`) ended `SIGNOFF PASS` (28 passed), the own checks 7 of 7 on its database. The release runs with `--release` ended `SIGNOFF PASS` for both configurations, and `make eco-view-check` passes on release 1.3's views. The figures below come from run Q's change sign-off unless a row says otherwise (`runs/change_1.rst`); release 1.2's are in `runs/release_1_2.rst`. The commits after `0e55cff` add records and the targets `eco-views`, `eco-view-check` and `eco-cells`, which `make signoff` does not run; this README was written after the run, at the commit that carries it.
+The design is **signed off** as release 1.3: release 1.2 with engineering change 1, which ends every OIF list walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (see *Release 1.3* below). Run Q built both from one `make signoff` in a fresh clone of `0e55cff` with an empty `build/` and the default settings, without interruption: release 1.2 again, byte for byte the database of run O, whose sign-off ended `SIGNOFF PASS` (27 passed), the own checks 7 of 7; then the change on that routed database, whose sign-off (`signoff/mvpn_disp_eco.toml`) ended `SIGNOFF PASS` (28 passed), the own checks 7 of 7 on its database. The release runs with `--release` ended `SIGNOFF PASS` for both configurations, and `make eco-view-check` passes on release 1.3's views. The figures below come from run Q's change sign-off unless a row says otherwise (`runs/change_1.rst`); release 1.2's are in `runs/release_1_2.rst`. The commits after `0e55cff` add records, the targets `eco-views`, `eco-view-check` and `eco-cells`, and a mended `make image`, none of which `make signoff` runs; this README was written after the run, at the commit that carries it.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Open:
 
 ## Release 1.3: engineering change 1
 
-Release 1.3 is the commit that carries this README, with release 1.2's RTL `bd10803` and the patches under `eco/`. Run Q ran `make signoff` on `0e55cff`; the commits after it add the records and the targets `eco-views`, `eco-view-check` and `eco-cells`, and change no step that `make signoff` runs.
+Release 1.3 is the commit that carries this README, with release 1.2's RTL `bd10803` and the patches under `eco/`. Run Q ran `make signoff` on `0e55cff`; the commits after it add the records, the targets `eco-views`, `eco-view-check` and `eco-cells` and a mended `make image`, and change no step that `make signoff` runs.
 
 Change 1 ends every walk at 1,024 requests and counts the walks it cuts in `WALK_CUT` (0x00B), so a list that loops can no longer hold a walk context for good (specification, *Change 1, walk limit*; interface, *OIF list table* and *Register port*). It is made as an ECO on release 1.2: `rtl/` and `tb/` stay frozen, `eco/` holds the RTL and bench patches that `make eco-sources` applies to a copy, and `flow/eco_walk_limit.tcl` adds the change's logic to the release's routed database (`runs/change_1.rst`).
 
