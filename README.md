@@ -60,7 +60,7 @@ Closed:
 - Routing, DRC, LVS, IR drop, integration notes (`doc/integration.rst`), pin table and bus-route figures, latency measurements in the specification.
 - Engineering change 1 (release 1.3): function, review, patched bench, layout on release 1.2's routed database with its clock branch, its own sign-off and own checks, all from one `make signoff` (run Q). Review row W23 (the new flops' clock) is closed by the clock branch, and W10 and W19 in the documents.
 - One uninterrupted `make signoff` from a fresh clone: run Q, of `0e55cff`, for release 1.2 and the change.
-- Layout picture: the routed picture committed with release 1.2's records (`8a99b9c`) was not run O's. Through the flow's run target `save_image` wrote nothing and said nothing, and `make image` scaled an older wide picture left in `build/`; which run that was is not known (it has no M7 straps). The target now runs OpenROAD offscreen itself and removes the old picture first, and `runs/mvpn_disp_routed.png` is run Q's release 1.3.
+- Layout picture: the routed picture committed with release 1.2's records (`8a99b9c`) was not run O's. Through the flow's run target `save_image` wrote nothing and said nothing, and `make image` scaled an older wide picture left in `build/`; which run that was is not known (it lacks the horizontal straps that run Q's picture shows). The target now runs OpenROAD offscreen itself and removes the old picture first, and `runs/mvpn_disp_routed.png` is run Q's release 1.3.
 
 Open:
 
